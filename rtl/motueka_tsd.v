@@ -42,6 +42,16 @@ module motueka_tsd #(
   localparam PM_WIDTH = 26 * LANES;
   localparam DEC_WIDTH = 4 * LANES;
 
+  // Path metric bits routed between tiles. Every branch metric and start
+  // metric is a multiple of 16 (Motueka-TSD plan, section Branch and path
+  // metrics), so bits 3:0 of every path metric are zero at this level. The
+  // top ties a tile's bits 3:0 low instead of wiring them from the sending
+  // tile, which takes 3,840 of the 12,480 bits off the routes between tiles;
+  // the sending tile's bits 3:0 stay unloaded. Each 13-bit metric keeps bits
+  // 12:4.
+  localparam [12:0] PM_ROUTED = 13'h1ff0;
+  localparam [PM_WIDTH-1:0] PM_KEEP = {2*LANES{PM_ROUTED}};
+
   // Branch-metric unit of each tile position, from the floorplan's tile
   // order. Band A serves rows 0 and 1, band B rows 2 and 3, one copy a half.
   function integer tile_quadrant;
@@ -197,11 +207,11 @@ module motueka_tsd #(
       // Tile j takes states 2j, 2j+1, 2j+32 and 2j+33 from tiles 2j and 2j+1
       // (lower half) or 2j-16 and 2j-15 (upper half).
       if (tile < 8) begin : g_from_lo
-        assign tile_pm_even[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_lo[(2*tile)*PM_WIDTH +: PM_WIDTH];
-        assign tile_pm_odd[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_lo[(2*tile+1)*PM_WIDTH +: PM_WIDTH];
+        assign tile_pm_even[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_lo[(2*tile)*PM_WIDTH +: PM_WIDTH] & PM_KEEP;
+        assign tile_pm_odd[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_lo[(2*tile+1)*PM_WIDTH +: PM_WIDTH] & PM_KEEP;
       end else begin : g_from_hi
-        assign tile_pm_even[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_hi[(2*tile-16)*PM_WIDTH +: PM_WIDTH];
-        assign tile_pm_odd[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_hi[(2*tile-15)*PM_WIDTH +: PM_WIDTH];
+        assign tile_pm_even[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_hi[(2*tile-16)*PM_WIDTH +: PM_WIDTH] & PM_KEEP;
+        assign tile_pm_odd[tile*PM_WIDTH +: PM_WIDTH] = tile_pm_hi[(2*tile-15)*PM_WIDTH +: PM_WIDTH] & PM_KEEP;
       end
     end
   endgenerate

@@ -101,26 +101,53 @@ proc check_tile_grid_pins {} {
     }
 }
 
+# Bit 0 to 3 of a 13-bit path metric on a tile's path metric pin, which the
+# top ties low at the inputs and leaves unloaded at the outputs
+proc pm_low_bit {pin_name} {
+    if {![regexp {\[([0-9]+)\]$} $pin_name -> index]} {
+        error "path metric pin $pin_name has no bit index"
+    }
+    return [expr {$index % 13 < 4}]
+}
+
 # Path metric shuffle: the nets between tile pins, with any repeaters on them.
 # Setup repair also repeats with inverter pairs, whose nets must keep to the
-# shuffle's layers like the rest of the hop.
+# shuffle's layers like the rest of the hop. Bits 3:0 of each metric are not
+# routed: their inputs hang on ties and their outputs are open.
 proc shuffle_nets {} {
     set found [dict create]
     set open {}
+    set wired_low {}
     foreach inst [instances_of acs_tile] {
         foreach iterm [$inst getITerms] {
-            if {![string match pm_* [[$iterm getMTerm] getName]]} {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match pm_* $pin]} {
                 continue
             }
-            if {[$iterm getNet] eq "NULL"} {
-                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            if {[pm_low_bit $pin]} {
+                if {$net ne "NULL" && [$iterm isInputSignal]} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                        lappend wired_low "[$inst getName]/$pin"
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    lappend wired_low "[$inst getName]/$pin"
+                }
                 continue
             }
-            dict set found [[$iterm getNet] getName] [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend open "[$inst getName]/$pin"
+                continue
+            }
+            dict set found [$net getName] $net
         }
     }
     if {[llength $open] > 0} {
         error "shuffle nets: [llength $open] tile pins without a net, such as [lrange $open 0 4]"
+    }
+    if {[llength $wired_low] > 0} {
+        error "shuffle nets: [llength $wired_low] pins of bits 3:0 are wired, such as [lrange $wired_low 0 4]"
     }
     set next [dict values $found]
     while {[llength $next] > 0} {
@@ -142,8 +169,8 @@ proc shuffle_nets {} {
             }
         }
     }
-    if {[dict size $found] < 16 * 832} {
-        error "shuffle nets: [dict size $found] found, fewer than the 13312 tile outputs"
+    if {[dict size $found] < 16 * 576} {
+        error "shuffle nets: [dict size $found] found, fewer than the 9216 routed tile outputs"
     }
     return [dict keys $found]
 }
