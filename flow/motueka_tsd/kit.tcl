@@ -4,8 +4,19 @@ read_lef $::env(KIT_TECH_LEF)
 foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_FAKERAM_LEFS) $::env(TOP_TILE_LEF)] {
     read_lef $lef
 }
-foreach lib $::env(TOP_LIBS) {
-    read_liberty $lib
+# Slow and fast corners together where the stage repairs hold
+if {[info exists ::env(TOP_FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(TOP_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(TOP_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(TOP_LIBS) {
+        read_liberty $lib
+    }
 }
 set_dont_use $::env(TOP_DONT_USE)
 
@@ -350,4 +361,248 @@ proc free_spot {row x width taken} {
         }
     }
     return $x
+}
+
+# Clock pins of the SRAMs, which stay off the tree while it is built
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [concat [instances_of fakeram_256x128] [instances_of fakeram7_256x32]] {
+        lappend pins [$inst findITerm clk]
+    }
+    return $pins
+}
+
+# Registers that drive an SRAM's inputs, through buffers and inverters
+proc sram_write_registers {sram} {
+    set registers [dict create]
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDFH|DFF)} $master]} {
+                dict set registers [$inst getName] $inst
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} {
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return [dict values $registers]
+}
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the deepest tree net that arrives at least sram_clock_lead before the
+# earliest of its write registers. Those registers then launch after the
+# SRAM's 50 ps hold window instead of needing delay cells on every input, and
+# the short write paths give up that time. Driven straight from a leaf, the
+# pins on the far corner of the macros got up to 345 ps of wire, and a buffer
+# on the nearest leaf's input clocked them some 60 ps after their registers,
+# which left 2,400 inputs to hold repair.
+proc hang_srams_on_tree {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::sram_clock_buffer]
+    set report [open [file join $::reports sram_clock.rpt] w]
+    foreach pin [sram_clock_pins] {
+        set sram [$pin getInst]
+        set earliest ""
+        set leaves [dict create]
+        foreach register [sram_write_registers $sram] {
+            set clock_pin [$register findITerm CLK]
+            set arrival [get_property [get_pins [$register getName]/CLK] arrival_min_rise]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+            dict incr leaves [[$clock_pin getNet] getName]
+        }
+        if {$earliest eq ""} {
+            error "[$sram getName] has no write register"
+        }
+        set target [expr {$earliest - $::sram_clock_lead}]
+        set tap [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+        set tap_arrival $earliest
+        while {$tap_arrival > $target} {
+            set driver [$tap getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set tap [[[$driver getInst] findITerm A] getNet]
+            set tap_driver [$tap getFirstOutput]
+            if {$tap_driver eq "NULL"} {
+                set tap_arrival 0.0
+            } else {
+                set tap_arrival [get_property [get_pins [[$tap_driver getInst] getName]/[[$tap_driver getMTerm] getName]] arrival_max_rise]
+            }
+        }
+        set name [string map {. _} [$sram getName]]
+        set buffer [odb::dbInst_create $block $master ${name}_clkbuf]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        set box [$pin getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        puts $report [format "%s clk from %s (%.1f ps), earliest write register %.1f ps" \
+            [$sram getName] [$tap getName] $tap_arrival $earliest]
+    }
+    close $report
+}
+
+# The global router ends with overflow without an error. Its congestion
+# report lists each overfull gcell edge and is written only where there is
+# one, so a stale report goes first; detailed routing starts only with none.
+proc congestion_report {name} {
+    set report [file join $::reports $name]
+    file delete $report
+    return $report
+}
+
+# Every tile row of path metric pins lies partly under an M6 strap pair of
+# the top's grid, and the global router gives the gcell of such a pin no M6
+# capacity, so the one net that ends there counts as an overfull edge. The
+# rest of the 1.6 um pin stays clear for the detailed router. Such edges are
+# counted apart, and any other overfull edge stops the flow.
+proc check_overflow {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set edges 0
+    set pin_access 0
+    set other {}
+    set lines {}
+    set edge_list {}
+    if {[file exists $report]} {
+        set channel [open $report r]
+        set text [read $channel]
+        close $channel
+        foreach entry [lrange [regexp -all -inline -line {^violation type:.*$|^\s*srcs:.*$|^\s*comment:.*$|^\s*bbox = .*$} $text] 0 end] {
+            lappend lines [string trim $entry]
+        }
+        set edge {}
+        foreach line $lines {
+            if {[string match "violation type:*" $line]} {
+                if {[llength $edge] > 0} {
+                    lappend edge_list $edge
+                }
+                set edge [list type $line]
+            } elseif {[string match "srcs:*" $line]} {
+                lappend edge nets [regexp -all -inline {net:(\S+)} $line]
+            } elseif {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+                lappend edge capacity $capacity usage $usage
+            } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+                lappend edge box [list $x0 $y0 $x1 $y1]
+            }
+        }
+        if {[llength $edge] > 0} {
+            lappend edge_list $edge
+        }
+        foreach edge $edge_list {
+            incr edges
+            set nets [lmap {match name} [dict get $edge nets] {set name}]
+            if {[dict get $edge capacity] == 0 && [dict get $edge usage] == 1 && [llength $nets] == 1 \
+                    && [ends_at_tile_pin [$block findNet [lindex $nets 0]] [dict get $edge box] $dbu]} {
+                incr pin_access
+            } else {
+                lappend other "[lindex $nets 0] at [dict get $edge box]"
+            }
+        }
+    }
+    puts "global route overflow: $edges gcell edges, $pin_access of them at a tile pin under an M6 strap"
+    if {[llength $other] > 0} {
+        error "global route overflows on [llength $other] gcell edges, such as [lrange $other 0 2], see $report"
+    }
+}
+
+# A net with a path metric pin of a tile in a gcell, given in microns, or in
+# one of its neighbours: the report names one gcell of the overfull edge
+proc ends_at_tile_pin {net box dbu} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set x0 [expr {$x0 - $width}]
+    set x1 [expr {$x1 + $width}]
+    set y0 [expr {$y0 - $height}]
+    set y1 [expr {$y1 + $height}]
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock] || ![string match pm_* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= $x1 && [$pin xMax] >= $x0 && [$pin yMin] <= $y1 && [$pin yMax] >= $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Timing summary of a stage, from the parasitics in use
+proc report_top_stage {stage} {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+        > [file join $::reports ${stage}_setup.rpt]
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+        > [file join $::reports ${stage}_hold.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [file join $::reports ${stage}_electrical.rpt]
+    set summary [open [file join $::reports ${stage}_summary.rpt] w]
+    puts $summary [format "worst setup slack %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    puts $summary [format "total negative slack %.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+    puts $summary [format "worst hold slack %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    puts $summary [format "total negative hold slack %.1f ps" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+    close $summary
+}
+
+# Routing layers. M2 and M3 carry the cells' own wiring, so the long buses
+# are steered onto M4 to M7, and the shuffle keeps to M6 and M7 over the
+# tiles, where the top owns only those.
+proc set_top_routing {} {
+    set_routing_layers -signal M2-M7 -clock $::clock_route_layers
+    dict for {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    keep_nets_on_layers [shuffle_nets] M6-M7
+}
+
+# Clock nets of the tiles and of the registers. The path metric loop
+# crosses between any two tiles, so their clock pins get a tree of their own,
+# which shares more of their paths and keeps them closer than the registers'
+# tree did: built with the registers, the tiles read up to 100 ps apart on
+# the global routes and lost some 37 ps more of the loop to the derates on
+# the paths that they did not share. Each tree starts at a buffer of its own
+# beside the clock port, since a buffer hung on the registers' tree became
+# one of its sinks and clocked the tiles 330 ps late.
+proc split_core_clock {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm core_clk]
+    set port_net [$port getNet]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set loads [$port_net getITerms]
+    foreach name {tile_clock register_clock} offset {1.0 2.0} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] ${name}_root]
+        $buffer setLocation [$box xMin] [expr {[$box yMax] + [um $offset]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $port_net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        dict set root_net $name $net
+    }
+    foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        set net [dict get $root_net [expr {[$master getName] eq "acs_tile" ? "tile_clock" : "register_clock"}]]
+        $iterm disconnect
+        $iterm connect $net
+    }
 }

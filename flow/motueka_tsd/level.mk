@@ -22,17 +22,24 @@ TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) \
   TOP_LIBS="$(KIT_LIBS_SS) $(KIT_FAKERAM_LIBS) $(TOP_TILE_LIB)" TOP_DONT_USE="$(TOP_DONT_USE)" \
   PNR_HOOKS=$(PNR_HOOKS)
 
-top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && env $(TOP_ENV) $(PNR_RUN) \
+# Stages that repair hold read the fast corner too, the SRAMs' typical view
+# standing in at both
+TOP_BOTH_CORNERS = TOP_FAST_LIBS="$(KIT_LIBS_FF) $(KIT_FAKERAM_LIBS) $(TILE_DIR)/views/acs_tile_ff.lib"
+
+top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && env $(TOP_ENV) $(2) $(PNR_RUN) \
   -log $(TOP_DIR)/logs/$(1).log $(TOP_FLOW)/$(1).tcl > /dev/null \
   || { tail -30 $(TOP_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-grt top-loop top-order top-early
-top: top-grt top-loop
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-trial-route top-grt top-route top-loop top-order top-early
+top: top-route top-loop
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
-top-grt: $(TOP_DIR)/5_grt.odb
+top-cts: $(TOP_DIR)/5_cts.odb
+top-trial-route: $(TOP_DIR)/5_grt.odb
+top-grt: $(TOP_DIR)/6_grt.odb
+top-route: $(TOP_DIR)/6_route.odb
 top-loop: $(TOP_DIR)/reports/loop_estimate.rpt
 
 # Tile order and array geometry, rewritten only on request because the result
@@ -77,7 +84,28 @@ $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb FORCE
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash $(TOP_DIR)/3_pdn.odb
 	$(call top_stage,4_place)
 
-# Trial global route, congestion map and spine loads
+# Clock tree, SRAMs on the tree, repair at both corners
+$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/4_place.odb $(TOP_COMMON) $(TOP_FLOW)/5_cts.tcl,)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash $(TOP_DIR)/4_place.odb $(KIT_LIBS_FF)
+	$(call top_stage,5_cts,$(TOP_BOTH_CORNERS))
+
+# Global route and repair on it
+$(TOP_DIR)/6_grt.hash: $(TOP_DIR)/5_cts.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/5_cts.odb $(TOP_COMMON) $(TOP_FLOW)/6_grt.tcl,)
+
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/6_grt.hash $(TOP_DIR)/5_cts.odb
+	$(call top_stage,6_grt,$(TOP_BOTH_CORNERS))
+
+# Fill and detailed route
+$(TOP_DIR)/6_route.hash: $(TOP_DIR)/6_grt.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_grt.odb $(TOP_COMMON) $(TOP_FLOW)/6_route.tcl,)
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash $(TOP_DIR)/6_grt.odb
+	$(call top_stage,6_route)
+
+# Trial global route of the placement, congestion map and spine loads
 $(TOP_DIR)/5_grt.hash: $(TOP_DIR)/4_place.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/4_place.odb $(TOP_COMMON) $(TOP_FLOW)/5_grt.tcl $(TOP_FLOW)/congestion_map.py,)
 

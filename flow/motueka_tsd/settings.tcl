@@ -44,3 +44,38 @@ set cap_margin 30
 set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set tie_separation 0.5
 set tie_run_gap 0.1
+
+# Clock tree. LVT buffers with wires estimated on M5, and skew held well
+# inside the 95 ps that the loop allows between tiles.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 45
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 60
+
+# Repair after the tree, in ps. SLVT stays within 20% of the top's cells.
+set setup_margin 5
+set hold_margin 10
+set slvt_share_limit 0.20
+
+# Routing. Clock nets keep to M4 and up, where the tree was estimated, and
+# global-route adjustments are set by layer.
+set clock_route_layers M4-M7
+set route_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.05 M7 0.1}
+
+# Fill. Each gap takes fill of its neighbours' threshold voltage.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${base}_ASAP7_75t_$vt
+    }
+}
+
+# Cells without logic, left out of the netlists
+set physical_only_cells {}
+foreach vt {L R SL} {
+    foreach base {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend physical_only_cells ${base}_ASAP7_75t_$vt
+    }
+}
