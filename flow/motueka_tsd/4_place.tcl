@@ -36,6 +36,8 @@ set_dont_touch [get_nets tile_tie_net_*]
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
     -keep_resize_below_overflow 0
 
+source [file join [file dirname [info script]] scan.tcl]
+
 # The longest wire left whole is what a BUFx4f drives on M6 within the 320 ps
 # slew limit. Without it repair found 7,000 long wires and cut hops into chains
 # of buffers standing in one channel, which then carried the whole hop. A share

@@ -10,6 +10,7 @@ TOP_SHIFT_SDC := constraints/motueka_tsd_shift.sdc
 TOP_SDC_ALL := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/motueka_tsd_common.sdc
 TOP_TILE_LEF := $(TILE_DIR)/views/acs_tile.lef
 TOP_TILE_LIB := $(TILE_DIR)/views/acs_tile_ss.lib
+TOP_TILE_SCAN := $(TILE_DIR)/reports/scan_chains.rpt
 TOP_COMMON := $(TOP_FLOW)/kit.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/tile_order.tcl $(TOP_SDC_ALL) $(PNR_HOOKS)
 
 # The reset synchronizers assert asynchronously, so the top keeps the
@@ -20,7 +21,7 @@ TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) \
   KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_SET_RC=$(KIT_SET_RC) \
   KIT_TRACKS=$(KIT_TRACKS) KIT_FAKERAM_LEFS="$(KIT_FAKERAM_LEFS)" TOP_TILE_LEF=$(TOP_TILE_LEF) \
   TOP_LIBS="$(KIT_LIBS_SS) $(KIT_FAKERAM_LIBS) $(TOP_TILE_LIB)" TOP_DONT_USE="$(TOP_DONT_USE)" \
-  PNR_HOOKS=$(PNR_HOOKS)
+  PNR_HOOKS=$(PNR_HOOKS) TOP_TILE_SCAN=$(TOP_TILE_SCAN)
 
 top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && env $(TOP_ENV) $(PNR_RUN) \
   -log $(TOP_DIR)/logs/$(1).log $(TOP_FLOW)/$(1).tcl > /dev/null \
@@ -70,9 +71,9 @@ $(TOP_DIR)/3_pdn.hash: $(TOP_DIR)/2_floorplan.odb FORCE
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash $(TOP_DIR)/2_floorplan.odb
 	$(call top_stage,3_pdn)
 
-# Placement of the top's own logic, with ideal clocks
+# Placement of the top's own logic, with ideal clocks, and the scan chains
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/3_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/4_place.tcl,)
+	$(call content_stamp,$@,$(TOP_DIR)/3_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/4_place.tcl $(TOP_FLOW)/scan.tcl $(TOP_TILE_SCAN),)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash $(TOP_DIR)/3_pdn.odb
 	$(call top_stage,4_place)
