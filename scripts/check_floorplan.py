@@ -163,8 +163,25 @@ def cell_area(design, sizes, skip=()):
     return total
 
 
-def through_buffers(net, index, loads_of, net_of_pin, depth=4):
-    """The net behind buffers that reaches the next SI pin or scan_out[index]."""
+SCAN_TILE = "acs_tile"
+SYNC_FIRST_STAGE = re.compile(r"_sync\.stage_1\b")
+
+
+def scan_loads(design, loads, index):
+    """Scan output port, SI pins and tile scan inputs among a net's loads."""
+    found = []
+    for component, pin in loads:
+        if component == "PIN" and pin == f"scan_out[{index}]":
+            found.append((component, pin))
+        elif pin == "SI":
+            found.append((component, pin))
+        elif pin.startswith("scan_in[") and design.components.get(component, ("",))[0] == SCAN_TILE:
+            found.append((component, pin))
+    return found
+
+
+def through_buffers(design, net, index, loads_of, net_of_pin, depth=16):
+    """The net behind buffers or inverter pairs that reaches the next scan element."""
     frontier = [net]
     for _ in range(depth):
         following = []
@@ -172,49 +189,70 @@ def through_buffers(net, index, loads_of, net_of_pin, depth=4):
             for component, pin in loads_of.get(current, []):
                 if pin != "A" or component == "PIN":
                     continue
+                if not re.match(r"(BUF|HB|INV)", design.components.get(component, ("",))[0]):
+                    continue
                 output = net_of_pin.get((component, "Y"))
                 if output is None:
                     continue
-                loads = loads_of.get(output, [])
-                if ("PIN", f"scan_out[{index}]") in loads or any(pin == "SI" for _, pin in loads):
+                if scan_loads(design, loads_of.get(output, []), index):
                     return output
                 following.append(output)
         frontier = following
     return None
 
 
-def trace_chains(design, count):
-    """Follow scan_in[i] through SI and QN pins to scan_out[i]."""
-    driver_of = {}
+def trace_chains(design, count, tile_lengths=None):
+    """Follow scan_in[i] through SI and QN pins, and through a tile's scan_in[j]
+    to its scan_out[j], to scan_out[i]. Returns each chain's length (None where
+    it breaks) and its last element."""
     loads_of = {}
-    for net, pins in design.nets.items():
-        for component, pin in pins:
-            if pin in ("QN", "Q", "Y") or (component == "PIN" and pin.startswith("scan_in")):
-                driver_of[net] = (component, pin)
-            loads_of.setdefault(net, []).append((component, pin))
     net_of_pin = {}
     for net, pins in design.nets.items():
         for component, pin in pins:
+            loads_of.setdefault(net, []).append((component, pin))
             net_of_pin[(component, pin)] = net
 
-    lengths = []
+    chains = []
     for index in range(count):
-        port = f"scan_in[{index}]"
-        net = net_of_pin.get(("PIN", port))
+        net = net_of_pin.get(("PIN", f"scan_in[{index}]"))
         length = 0
+        last = None
+        complete = False
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
-            loads = loads_of.get(net, [])
-            if ("PIN", f"scan_out[{index}]") in loads:
-                break
-            next_flop = [component for component, pin in loads if pin == "SI"]
-            if not next_flop:
-                net = through_buffers(net, index, loads_of, net_of_pin)
+            loads = scan_loads(design, loads_of.get(net, []), index)
+            if not loads:
+                net = through_buffers(design, net, index, loads_of, net_of_pin)
                 continue
-            length += 1
-            net = net_of_pin.get((next_flop[0], "QN"))
-        lengths.append(length if net is not None else None)
+            component, pin = loads[0]
+            if component == "PIN":
+                complete = True
+                break
+            if pin == "SI":
+                length += 1
+                last = component
+                net = net_of_pin.get((component, "QN"))
+                continue
+            part = int(pin[len("scan_in["):-1])
+            if tile_lengths is None or part not in tile_lengths:
+                break
+            length += tile_lengths[part]
+            last = f"{component}/scan_out[{part}]"
+            net = net_of_pin.get((component, f"scan_out[{part}]"))
+        chains.append((length if complete else None, last))
+    return chains
+
+
+def tile_chain_lengths(path):
+    """Lengths of the tile's chains from its stitching report."""
+    lengths = {}
+    for line in open(path):
+        match = re.match(r"chain (\d+): (\d+) flops", line)
+        if match:
+            lengths[int(match.group(1))] = int(match.group(2))
+    if not lengths:
+        raise ValueError(f"{path}: no chain lines")
     return lengths
 
 
@@ -256,7 +294,7 @@ def check_tile(root, report):
     report.check("floorplan-acs_tile-scan-flops", flops and not plain,
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops")
     chains = int(settings["scan_chains"])
-    lengths = trace_chains(placed, chains)
+    lengths = [length for length, _ in trace_chains(placed, chains)]
     complete = [length for length in lengths if length]
     balanced = complete and max(complete) - min(complete) <= 1
     report.check("floorplan-acs_tile-scan-chains",
@@ -371,10 +409,23 @@ def check_top(root, report):
              if not placed.components[name][0].startswith(("SDF", "DFFASRHQN"))]
     report.check("floorplan-motueka_tsd-scan-flops", flops and not plain,
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops or reset synchronizers")
-    lengths = trace_chains(placed, 17)
+    tile_lengths = tile_chain_lengths(os.path.join(root, "build/acs_tile/reports/scan_chains.rpt"))
+    chains = trace_chains(placed, 17, tile_lengths)
+    lengths = [length for length, _ in chains]
     complete = [length for length in lengths if length]
-    report.check("floorplan-motueka_tsd-scan-chains", len(complete) == 17,
-                 f"{len(complete)} of 17 chains traced from scan_in to scan_out")
+    scan_flops = len(flops) - len(plain) - sum(1 for name in flops
+                                                 if placed.components[name][0].startswith("DFFASRHQN"))
+    tile_count = sum(1 for value in placed.components.values() if value[0] == SCAN_TILE)
+    expected = scan_flops + tile_count * sum(tile_lengths.values())
+    core = [length for length in lengths[:16] if length]
+    balanced = len(core) == 16 and max(core) - min(core) <= 1
+    sync_ends = [last for _, last in chains if last and SYNC_FIRST_STAGE.search(last)]
+    report.check("floorplan-motueka_tsd-scan-chains",
+                 len(complete) == 17 and sum(complete) == expected and balanced and not sync_ends,
+                 f"{len(complete)} of 17 chains traced from scan_in to scan_out, {sum(complete)} of {expected} "
+                 + (f"flops, core chains {min(core)} to {max(core)}" if core else "flops, no core chain")
+                 + (f", ending on a synchronizer: {sync_ends}" if sync_ends else ""))
+    print(f"        {'':40s} chains {lengths}")
 
     tops = routing_top_layer(flow)
     report.check("floorplan-motueka_tsd-routing-layers", tops == {"M7"},
