@@ -45,8 +45,8 @@ $(EQUIV_TOP_DIR)/in/ref.v: $(TOP_RTL) $(TILE_RTL) $(KIT_LIBS_SS) tools/equiv.mk
 	  || { tail -20 $(EQUIV_TOP_DIR)/ref.log; exit 1; }
 
 # Jobs. Scan is held off, and the scan outputs leave the netlist copy too.
-# The top's chains are not stitched yet, so its open scan inputs are tied in
-# the copy; with several clocks the pulse guard is off.
+# The top's chains run through the tiles' scan inputs, which the RTL ties low,
+# so the copy ties them low as well; with several clocks the pulse guard is off.
 EQUIV_COMMON = --remove-port scan_out --constant scan_en=0 --threads $(THREADS)
 
 $(EQUIV_TILE_DIR)/job.yaml: $(EQUIV_TILE_NETLIST) $(EQUIV_TILE_DIR)/in/ref.v tools/equiv/job.py FORCE
@@ -56,7 +56,7 @@ $(EQUIV_TILE_DIR)/job.yaml: $(EQUIV_TILE_NETLIST) $(EQUIV_TILE_DIR)/in/ref.v too
 $(EQUIV_TOP_DIR)/job.yaml: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_DIR)/in/ref.v tools/equiv/job.py FORCE
 	$(EQUIV_JOB) --workdir $(EQUIV_TOP_DIR) --netlist $(EQUIV_TOP_NETLIST) --top motueka_tsd \
 	  --lib $(KIT_LIBS_SS) $(KIT_FAKERAM_LIBS) --clock core_clk fabric_clk --several-clocks \
-	  --reset core_rst_n=0 fabric_rst_n=0 --tie-open-scan-inputs $(EQUIV_COMMON) --wall $(EQUIV_TOP_WALL)
+	  --reset core_rst_n=0 fabric_rst_n=0 --tie-box-inputs acs_tile.scan_in $(EQUIV_COMMON) --wall $(EQUIV_TOP_WALL)
 
 # The checker refuses paths through symbolic links, so it runs in the real
 # folder. Only exit 0 with an equivalent verdict passes.

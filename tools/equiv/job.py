@@ -26,21 +26,38 @@ def strip_ports(text, ports):
     return text
 
 
-def tie_open_scan_inputs(text):
-    """Tie the scan input of each flop that no chain reaches yet to 0; with scan_en held at 0 it is never read."""
-    instance = re.compile(r"^(\s*SDF\w+\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", re.S | re.M)
+def tie_box_inputs(text, master, pin):
+    """Tie one input pin of every instance of a box to 0, as the RTL ties it.
+
+    The top's chains run through the tiles' scan inputs, which the RTL ties to
+    0. With scan_en held at 0 the tile never reads them, as the tile's own
+    check shows, so the copy gives the boxes the RTL's constant."""
+    instance = re.compile(rf"^(\s*{re.escape(master)}\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", re.S | re.M)
+    connection = re.compile(rf"\.{re.escape(pin)}\((.*?)\)(?=\s*[,)]|\s*$)", re.S)
     tied = 0
 
     def tie(match):
         nonlocal tied
         pins = match.group(2)
-        if re.search(r"\.SI\(\s*[^)\s]", pins):
-            return match.group(0)
+        found = connection.search(pins)
+        if found is None:
+            sys.exit(f"{master} instance without a {pin} connection")
+        value = found.group(1).strip()
+        bits = re.search(r"\[(\d+):(\d+)\]$", value)
+        if value.startswith("{"):
+            width = len(value.strip("{}").split(","))
+        elif bits:
+            width = abs(int(bits.group(1)) - int(bits.group(2))) + 1
+        else:
+            width = 1
         tied += 1
-        pins = re.sub(r"\.SI\(\s*\),?\s*", "", pins).rstrip().rstrip(",")
-        return f"{match.group(1)}{pins},\n    .SI(1'b0){match.group(3)}"
+        pins = pins[:found.start()] + f".{pin}({width}'b0)" + pins[found.end():]
+        return f"{match.group(1)}{pins}{match.group(3)}"
 
-    return instance.sub(tie, text), tied
+    text = instance.sub(tie, text)
+    if tied == 0:
+        sys.exit(f"no {master} instance in the netlist")
+    return text, tied
 
 
 def pin_values(items):
@@ -72,7 +89,7 @@ def main():
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE")
     parser.add_argument("--reset-cycles", type=int, default=4)
-    parser.add_argument("--tie-open-scan-inputs", action="store_true")
+    parser.add_argument("--tie-box-inputs", nargs="*", default=[], help="MASTER.PIN")
     parser.add_argument("--several-clocks", action="store_true")
     parser.add_argument("--wall", required=True, type=int)
     parser.add_argument("--threads", required=True, type=int)
@@ -89,9 +106,10 @@ def main():
             sys.exit(f"missing input: {needed}")
     netlist = inputs / "net.v"
     text = strip_ports(args.netlist.read_text(), args.remove_port)
-    if args.tie_open_scan_inputs:
-        text, tied = tie_open_scan_inputs(text)
-        print(f"scan inputs tied to 0 in the copy: {tied}")
+    for box_pin in args.tie_box_inputs:
+        master, _, pin = box_pin.partition(".")
+        text, tied = tie_box_inputs(text, master, pin)
+        print(f"{pin} of {tied} {master} instances tied to 0 in the copy")
     netlist.write_text(text)
 
     constants = pin_values(args.constant)
