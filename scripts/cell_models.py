@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write simulation models for every kit cell that a netlist instantiates.
+"""Write simulation models for every kit cell that the netlists instantiate.
 
 The kit ships Verilog for its RVT cells only. The LVT and SLVT cells have the
 same function, so each is written as a renamed copy of its RVT twin. The
@@ -33,15 +33,19 @@ def kit_blocks(model_dir):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="gate-level Verilog")
+    parser.add_argument("--netlist", required=True, nargs="+", help="gate-level Verilog")
     parser.add_argument("--models", required=True, help="the kit's stdcell Verilog folder")
     parser.add_argument("-o", "--output", required=True, help="model file to write")
     args = parser.parse_args()
 
     modules, primitives = kit_blocks(args.models)
-    cells = sorted(set(INSTANCE.findall(open(args.netlist).read())))
-    if not cells:
-        raise SystemExit(f"no kit cells in {args.netlist}")
+    cells = set()
+    for netlist in args.netlist:
+        found = set(INSTANCE.findall(open(netlist).read()))
+        if not found:
+            raise SystemExit(f"no kit cells in {netlist}")
+        cells |= found
+    cells = sorted(cells)
 
     missing = []
     text = ["`timescale 1ns/10ps", ""]
