@@ -119,3 +119,39 @@ check-scan-tile:
 	else \
 	  echo "FAIL check-scan-tile (exit $$status, $$log)"; exit 1; \
 	fi
+
+# Scan shift of the top netlist through all 17 chains, four-state, with the
+# routed tile netlist in every tile, the SRAM models, the kit's cell models and
+# no timing. SCAN_TOP_NETLIST points the check at another copy of the top.
+SCAN_TOP_NETLIST ?= $(BUILD)/motueka_tsd/4_place.v
+SCAN_TOP_TILE_NETLIST ?= $(BUILD)/acs_tile/views/acs_tile.v
+SCAN_TOP_DIR := $(SIM_DIR)/scan_top
+
+.PHONY: check-scan-top
+
+check-scan-top: $(SCAN_TOP_NETLIST)
+	@mkdir -p $(SCAN_TOP_DIR)
+	@for netlist in $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST); do \
+	  test -f $$netlist || { echo "FAIL check-scan-top: $$netlist is missing"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/cell_models.py --netlist $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST) \
+	  --models $(KIT_CELL_MODELS) -o $(SCAN_TOP_DIR)/cells.v || { echo "FAIL check-scan-top: cell models"; exit 1; }
+	@log=$(SCAN_TOP_DIR)/run.log; start=$$(date +%s%N); \
+	top_flops=$$(grep -cE '^ *SDFH[A-Za-z0-9_]+ ' $(SCAN_TOP_NETLIST)); \
+	tile_flops=$$(grep -cE '^ *SDFH[A-Za-z0-9_]+ ' $(SCAN_TOP_TILE_NETLIST)); \
+	tiles=$$(grep -cE '^ *acs_tile ' $(SCAN_TOP_NETLIST)); \
+	flops=$$((top_flops + tiles * tile_flops)); \
+	echo "scan flops: $$top_flops in the top, $$tiles tiles of $$tile_flops, $$flops in all"; \
+	timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) -nospecify --top tb_scan_top \
+	  tb/tb_scan_top.sv $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST) $(wildcard tb/models/*.v) $(SCAN_TOP_DIR)/cells.v \
+	  +scan_flops=$$flops > $$log 2>&1; \
+	status=$$?; millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	grep -E '^(PASS|FAIL) ' $$log; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	echo "$${summary:-no summary in $$log} ($$millis ms)"; \
+	if [ $$status -eq 0 ] && [ $$tiles -gt 0 ] && [ $$top_flops -gt 0 ] \
+	  && echo "$$summary" | grep -qE '^18 passed, 0 failed$$'; then \
+	  echo "PASS check-scan-top"; \
+	else \
+	  echo "FAIL check-scan-top (exit $$status, $$log)"; exit 1; \
+	fi
