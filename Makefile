@@ -24,7 +24,7 @@ signoff: tile top
 	status=0; \
 	signoff run signoff/acs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/motueka_tsd.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) equiv check-floorplan check-scan-tile check-reset-x || status=1; \
+	$(MAKE) equiv check-floorplan check-scan-tile check-scan-top check-reset-x || status=1; \
 	$(PYTHON) scripts/flow_gate.py || status=1; \
 	exit $$status
 

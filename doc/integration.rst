@@ -132,4 +132,8 @@ The block has 16 scan chains on ``core_clk`` (chains 0 to 15) and one on
 ``fabric_clk`` (chain 16), shifted at 5 ns with ``scan_en`` high. The scan
 flops have only an inverted output, so a chain inverts the data it shifts
 through an odd number of flops. Each tile's four chains are stitched inside
-the tile. The top's chains are not stitched yet.
+the tile. Chains 0 to 12 hold 2,188 flops, chains 13 to 15 hold 2,187 and
+chain 16 holds 33, so a full load takes 2,188 shift cycles (10.9 us). Core
+chain k ends on the last chain of tile k, and chain 16 ends on a fabric
+register. The scan shift simulation checks these lengths on the placed
+netlist.

@@ -465,11 +465,39 @@ Scan
 ----
 
 Each tile has 4 scan chains. The top stitches them with its own flops into 16
-chains on ``core_clk``, so chain k runs through the four chains of tile k and
-a share of the top's core flops. A seventeenth chain holds the flops on
-``fabric_clk``. A tile has about 2,000 flops and the top about 4,500 core
-flops, so a core chain is about 2,300 flops long (estimate) and shifts in
-about 11.5 us at 5 ns.
+chains on ``core_clk``, so chain k runs from ``scan_in[k]`` through an equal
+share of the top's core flops, those nearest tile k, and then through the four
+chains of tile k to ``scan_out[k]``. A seventeenth chain holds the flops on
+``fabric_clk``. The placement flow stitches the chains by location after
+global placement. The lengths below are those of the stitched placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Top flops
+     - Tile flops
+     - Length
+   * - 0 to 12
+     - ``core_clk``
+     - 201
+     - 1,987
+     - 2,188
+   * - 13 to 15
+     - ``core_clk``
+     - 200
+     - 1,987
+     - 2,187
+   * - 16
+     - ``fabric_clk``
+     - 33
+     - none
+     - 33
+
+A tile's chains hold 497, 497, 497 and 496 flops. In all, 35,038 scan flops
+sit on the chains, and the longest chain shifts in 10.9 us at 5 ns. No chain
+ends on the first stage of a synchronizer.
 
 The scan flop SDFH has only the inverted output QN, so a chain may invert the
 data it shifts, and the scan shift simulation allows for that. Clock gates
