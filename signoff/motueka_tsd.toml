@@ -22,6 +22,16 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 
+# Scan ports, idle in functional mode and timed at half the period of their
+# chain's clock, as in the tile
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
 # Hardened tile, timed by its own views
 [[macro]]
 name = "acs_tile"
