@@ -112,6 +112,53 @@ proc scan_out_input {port} {
     error "$port: no tie found behind its buffers"
 }
 
+# Order of a share: each flop is the nearest one left to the flop or pin
+# after it, walking back from the chain's end.
+proc order_toward {flops end} {
+    set order {}
+    set point $end
+    while {[llength $flops] > 0} {
+        set best 0
+        set best_length [distance $point [lindex $flops 0]]
+        for {set index 1} {$index < [llength $flops]} {incr index} {
+            set length [distance $point [lindex $flops $index]]
+            if {$length < $best_length} {
+                set best $index
+                set best_length $length
+            }
+        }
+        set point [lindex $flops $best]
+        set order [linsert $order 0 $point]
+        set flops [lreplace $flops $best $best]
+    }
+    return $order
+}
+
+# Connects the scan inputs of a list of flops in turn from a net, and returns
+# the net of the last flop's output
+proc stitch_flops {net flops} {
+    foreach flop $flops {
+        set inst [lindex $flop 2]
+        set input [$inst findITerm SI]
+        if {[$input getNet] ne "NULL"} {
+            error "[$inst getName]/SI is already connected"
+        }
+        $input connect $net
+        set net [output_net [$inst findITerm QN] "[$inst getName]_scan_qn"]
+    }
+    return $net
+}
+
+# Manhattan length of a chain's hops, pin to pin
+proc hop_length {flops start end} {
+    set points [list $start {*}[lmap flop $flops {lrange $flop 0 1}] $end]
+    set total 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        incr total [distance $a $b]
+    }
+    return $total
+}
+
 # Flops by clock domain
 set scan_flops [dict create core_clk {} fabric_clk {}]
 foreach inst [$scan_block getInsts] {
@@ -174,55 +221,10 @@ foreach pair [lsort -integer -index 0 $pairs] {
 }
 unset pairs
 
-# Order of a share: each flop is the nearest one left to the flop or pin
-# after it, walking back from the chain's end.
-proc order_toward {flops end} {
-    set order {}
-    set point $end
-    while {[llength $flops] > 0} {
-        set best 0
-        set best_length [distance $point [lindex $flops 0]]
-        for {set index 1} {$index < [llength $flops]} {incr index} {
-            set length [distance $point [lindex $flops $index]]
-            if {$length < $best_length} {
-                set best $index
-                set best_length $length
-            }
-        }
-        set point [lindex $flops $best]
-        set order [linsert $order 0 $point]
-        set flops [lreplace $flops $best $best]
-    }
-    return $order
-}
-
-# Connects the scan inputs of a list of flops in turn from a net, and returns
-# the net of the last flop's output
-proc stitch_flops {net flops} {
-    foreach flop $flops {
-        set inst [lindex $flop 2]
-        set input [$inst findITerm SI]
-        if {[$input getNet] ne "NULL"} {
-            error "[$inst getName]/SI is already connected"
-        }
-        $input connect $net
-        set net [output_net [$inst findITerm QN] "[$inst getName]_scan_qn"]
-    }
-    return $net
-}
-
+# Report, one line a chain
 set chain_report [open [file join $reports scan_chains.rpt] w]
 puts $chain_report [format "%-5s %6s %5s %5s  %-50s %s" chain length top tiles first last]
 set hop_total 0
-
-proc hop_length {flops start end} {
-    set points [list $start {*}[lmap flop $flops {lrange $flop 0 1}] $end]
-    set total 0
-    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-        incr total [distance $a $b]
-    }
-    return $total
-}
 
 # Core chains
 for {set chain 0} {$chain < $core_chains} {incr chain} {
