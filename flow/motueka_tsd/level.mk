@@ -98,3 +98,67 @@ $(TOP_DIR)/reports/loop_estimate.rpt: $(TOP_DIR)/4_place.odb scripts/loop_estima
 # Constraints and taps on the placed top
 top-early: $(TOP_DIR)/4_place.odb
 	signoff run signoff/motueka_tsd.toml --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/motueka_tsd.early
+
+# ---------------------------------------------------------------------------
+# Flat timing across the hierarchy and the clock report
+#
+# The top netlist with each u_tile_k linked to the tile's routed netlist, the
+# tile's SPEF on every copy (read_spef -path) and the top's own SPEF, one
+# corner and mode a session (scripts/flat_timing.tcl), then the gate
+# (scripts/flat_gate.py): a missing input, a missing or unparsed report, or a
+# negative slack that signoff/pending does not list (flat-motueka_tsd-ITEM)
+# fails. The top's views come from its routed build; a % in a SPEF path
+# stands for the corner (ss, tt, ff).
+FLAT_DIR := $(TOP_DIR)/reports/flat
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/views/motueka_tsd.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/views/motueka_tsd_%.spef
+FLAT_TILE_NETLIST ?= $(TILE_DIR)/views/acs_tile.v
+FLAT_TILE_SPEF ?= $(TILE_DIR)/views/acs_tile_%.spef
+FLAT_CORNERS ?= ss ff
+FLAT_MODES ?= func shift
+CLOCK_CORNERS ?= ss ff
+CLOCK_MODES ?= func
+
+FLAT_ENV = FLAT_LIBS_SS="$(KIT_LIBS_SS)" FLAT_LIBS_TT="$(KIT_LIBS_TT)" FLAT_LIBS_FF="$(KIT_LIBS_FF)" \
+  FLAT_SRAM_LIBS="$(KIT_FAKERAM_LIBS)" FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_SDC_FUNC=$(TOP_SDC) FLAT_SDC_SHIFT=$(TOP_SHIFT_SDC) \
+  CLOCK_TILE_SDC_FUNC=$(TILE_SDC) CLOCK_TILE_SDC_SHIFT=$(TILE_SHIFT_SDC) FLAT_REPORTS=$(FLAT_DIR)
+
+# $(call flat_inputs,CORNERS,TOP?): stop on any input that is not there
+flat_inputs = missing=0; \
+  for f in $(FLAT_TILE_NETLIST) $(foreach c,$(1),$(subst %,$(c),$(FLAT_TILE_SPEF))) \
+    $(if $(2),$(FLAT_TOP_NETLIST) $(foreach c,$(1),$(subst %,$(c),$(FLAT_TOP_SPEF)))) \
+    $(KIT_FAKERAM_LIBS) $(TOP_SDC_ALL) $(TILE_SDC) $(TILE_SHIFT_SDC); do \
+    test -s $$f || { echo "missing input: $$f"; missing=1; }; \
+  done; exit $$missing
+
+# $(call flat_session,SCRIPT,CORNER,MODE,LOG,EXTRA ENV)
+flat_session = env $(FLAT_ENV) FLAT_CORNER=$(2) FLAT_MODE=$(3) $(5) $(PNR_RUN) -log $(4) $(1) > /dev/null \
+  || { tail -20 $(4); exit 1; }
+
+.PHONY: flat-timing clock-report
+flat-timing: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_inputs,$(FLAT_CORNERS),top)
+	rm -f $(FLAT_DIR)/flat_* $(FLAT_DIR)/clock_flat_*
+	@set -e; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  log=$(FLAT_DIR)/flat_$${mode}_$$corner.log; \
+	  $(call flat_session,scripts/flat_timing.tcl,$$corner,$$mode,$$log,); \
+	  grep '^flat timing .*: corner=' $$log; \
+	done; done
+	cat $(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(FLAT_DIR)/flat_$(m)_$(c).kv)) > $(FLAT_DIR)/flat_summary.kv
+	$(PYTHON) scripts/flat_gate.py --reports $(FLAT_DIR) --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)"
+
+# Clock insertion delay and skew of the tile alone and of the flat top
+clock-report: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_inputs,$(CLOCK_CORNERS),top)
+	rm -f $(FLAT_DIR)/clock_tile_* $(FLAT_DIR)/clock_flat_*
+	@set -e; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do for level in tile flat; do \
+	  log=$(FLAT_DIR)/clock_$${level}_$${mode}_$$corner.log; \
+	  $(call flat_session,scripts/clock_report.tcl,$$corner,$$mode,$$log,CLOCK_LEVEL=$$level); \
+	  grep '^clock report' $$log; \
+	done; done; done
+	$(PYTHON) scripts/flat_gate.py --reports $(FLAT_DIR) --corners "$(CLOCK_CORNERS)" --modes "$(CLOCK_MODES)" \
+	  --clock-levels "tile flat"
