@@ -309,6 +309,10 @@ if {$tile_hold ne "none"} {
         -to [dict get $tile_data_pins $tile_hold_at] -format full_clock_expanded -fields {slew cap} -digits 1
 }
 
+puts $out "\nWorst hold at a tile endpoint, from anywhere:"
+flat_report_to $out report_checks -path_delay min -to $all_tile_data_pins -format full_clock_expanded \
+    -fields {slew cap} -digits 1
+
 flat_section $out endpoints
 puts $out "setup violating endpoints $setup_violations"
 puts $out "hold violating endpoints $hold_violations"

@@ -118,6 +118,7 @@ FLAT_CORNERS ?= ss ff
 FLAT_MODES ?= func shift
 CLOCK_CORNERS ?= ss ff
 CLOCK_MODES ?= func
+FLAT_PENDING ?= signoff/pending
 
 FLAT_ENV = FLAT_LIBS_SS="$(KIT_LIBS_SS)" FLAT_LIBS_TT="$(KIT_LIBS_TT)" FLAT_LIBS_FF="$(KIT_LIBS_FF)" \
   FLAT_SRAM_LIBS="$(KIT_FAKERAM_LIBS)" FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
@@ -148,7 +149,8 @@ flat-timing: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
 	  grep '^flat timing .*: corner=' $$log; \
 	done; done
 	cat $(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(FLAT_DIR)/flat_$(m)_$(c).kv)) > $(FLAT_DIR)/flat_summary.kv
-	$(PYTHON) scripts/flat_gate.py --reports $(FLAT_DIR) --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)"
+	$(PYTHON) scripts/flat_gate.py --reports $(FLAT_DIR) --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" \
+	  --pending $(FLAT_PENDING)
 
 # Clock insertion delay and skew of the tile alone and of the flat top
 clock-report: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
