@@ -169,9 +169,9 @@ def main():
                     for level in args.clock_levels.split():
                         base = f"clock_{level}_{mode}_{corner}"
                         for name, fig in check_clock_files(args.reports, base).items():
-                            print(f"PASS    {base:40s} {name}: {fig['sinks']} sinks, latency "
-                                  f"{fig['min_ps']:.1f} to {fig['max_ps']:.1f} ps (mean {fig['mean_ps']:.1f}), "
-                                  f"skew {fig['skew_ps']:.1f} ps")
+                            report.check(f"{base}-{name}", True, f"{fig['sinks']} sinks, latency "
+                                         f"{fig['min_ps']:.1f} to {fig['max_ps']:.1f} ps "
+                                         f"(mean {fig['mean_ps']:.1f}), skew {fig['skew_ps']:.1f} ps")
                 else:
                     check_flat_run(args.reports, mode, corner, report)
             except (OSError, ValueError) as error:
