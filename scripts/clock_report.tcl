@@ -1,6 +1,6 @@
 # Clock insertion delay and skew at every clock sink: the clock pins of
 # registers, latches and macros, for the tile alone or for the flat top (tile
-# registers included). OpenROAD/OpenSTA commands only.
+# registers included). Timer commands only.
 #
 # Each sink's latency is the arrival of its active clock edge less the edge's
 # time, midway between early and late (derates included), as the port budgets

@@ -1,7 +1,7 @@
 # Flat timing of motueka_tsd across the hierarchy: the top netlist with every
 # u_tile_k linked to the tile's routed netlist, the tile's SPEF read onto each
 # copy with read_spef -path and the top's own SPEF, one corner and one mode a
-# session. OpenROAD/OpenSTA commands only.
+# session. Timer commands only; make runs it with the place-and-route tool.
 #
 # Environment:
 #   FLAT_CORNER        ss, tt or ff: picks FLAT_LIBS_<CORNER> and the SPEFs
