@@ -156,7 +156,7 @@ flat-timing: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
 clock-report: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_inputs,$(CLOCK_CORNERS),top)
-	rm -f $(FLAT_DIR)/clock_tile_* $(FLAT_DIR)/clock_flat_*
+	rm -f $(foreach c,$(CLOCK_CORNERS),$(foreach m,$(CLOCK_MODES),$(FLAT_DIR)/clock_tile_$(m)_$(c).* $(FLAT_DIR)/clock_flat_$(m)_$(c).*))
 	@set -e; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do for level in tile flat; do \
 	  log=$(FLAT_DIR)/clock_$${level}_$${mode}_$$corner.log; \
 	  $(call flat_session,scripts/clock_report.tcl,$$corner,$$mode,$$log,CLOCK_LEVEL=$$level); \
