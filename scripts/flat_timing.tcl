@@ -86,9 +86,14 @@ proc flat_load_design {corner} {
     if {[llength $tiles] != 16} {
         error "flat timing: [llength $tiles] acs_tile instances linked from $top_netlist, not 16"
     }
+    # The top ties runs of adjacent tile pins with one cell, so several of the
+    # tile's port nets fall on one flat net and are summed (STA-3280): told
+    # for the first copy only
     foreach tile $tiles {
         read_spef -path $tile $tile_spef
+        catch {suppress_message STA 3280}
     }
+    catch {unsuppress_message STA 3280}
     read_spef $top_spef
     return $tiles
 }
