@@ -13,3 +13,8 @@ proc keep_nets_on_layers {nets layers} {
 proc skip_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Opens, dead ends, rings and joints in the routed metal, as a count
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
