@@ -98,3 +98,59 @@ $(TOP_DIR)/reports/loop_estimate.rpt: $(TOP_DIR)/4_place.odb scripts/loop_estima
 # Constraints and taps on the placed top
 top-early: $(TOP_DIR)/4_place.odb
 	signoff run signoff/motueka_tsd.toml --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/motueka_tsd.early
+
+# Final stage, views and GDS of the top
+
+# The stage that the final one starts from. TOP_ROUTED=5_grt runs the final
+# stage, the views and the GDS on the global routes while the detailed route
+# is not there; its checks are then printed and recorded but do not stop it.
+TOP_ROUTED ?= 6_route
+TOP_FINAL_COMMON := $(TOP_COMMON) $(TOP_FLOW)/final_settings.tcl
+
+top_late_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && env $(TOP_ENV) $(2) $(PNR_RUN) \
+  -log $(TOP_DIR)/logs/$(1)$(3).log $(TOP_FLOW)/$(1).tcl > /dev/null \
+  || { tail -30 $(TOP_DIR)/logs/$(1)$(3).log; exit 1; }
+
+.PHONY: top-final top-views top-gds
+top-final: $(TOP_DIR)/6_final.odb
+top-views: $(TOP_DIR)/views/motueka_tsd_ss.spef
+top-gds: $(TOP_DIR)/reports/gds_check.rpt
+
+# Final checks, fill, routed database and netlist
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_FINAL_COMMON) $(TOP_FLOW)/6_final.tcl,$(TOP_ROUTED))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
+	$(call top_late_stage,6_final,TOP_ROUTED_STAGE=$(TOP_ROUTED))
+
+# Views for hand-off, one session a corner, and one more for the scan shift
+# constraints
+TOP_VIEW_ENV = KIT_RCX_RULES=$(KIT_RCX_RULES) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) VIEW_MODE=func
+
+$(TOP_DIR)/views.hash: $(TOP_DIR)/6_final.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_final.odb $(TOP_FINAL_COMMON) $(TOP_SHIFT_SDC) $(TOP_FLOW)/7_views.tcl,)
+
+$(TOP_DIR)/views/motueka_tsd_ss.spef: $(TOP_DIR)/views.hash $(KIT_LIBS_TT) $(KIT_LIBS_FF)
+	@mkdir -p $(TOP_DIR)/views
+	$(call top_late_stage,7_views,$(TOP_VIEW_ENV) VIEW_CORNER=SS VIEW_MODE=shift,_shift)
+	$(call top_late_stage,7_views,$(TOP_VIEW_ENV) VIEW_CORNER=SS,_ss)
+	$(call top_late_stage,7_views,$(TOP_VIEW_ENV) VIEW_CORNER=TT TOP_LIBS="$(KIT_LIBS_TT) $(KIT_FAKERAM_LIBS) $(TILE_DIR)/views/acs_tile_tt.lib",_tt)
+	$(call top_late_stage,7_views,$(TOP_VIEW_ENV) VIEW_CORNER=FF TOP_LIBS="$(KIT_LIBS_FF) $(KIT_FAKERAM_LIBS) $(TILE_DIR)/views/acs_tile_ff.lib",_ff)
+
+# GDS: the kit's cell layouts, the tile's GDS, and the SRAMs from their
+# abstracts, since the kit has no layout of them; then the merged GDS checked
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py --def $(TOP_DIR)/6_final.def --top motueka_tsd \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_FAKERAM_LEFS) $(TOP_TILE_LEF) \
+	  --cells $(TOP_GDS_CELLS) --macro acs_tile=$(TILE_DIR)/6_final.gds \
+	  --abstract fakeram_256x128 fakeram7_256x32 -o $@.tmp > $(TOP_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	mv $@.tmp $@
+
+$(TOP_DIR)/reports/gds_check.rpt: $(TOP_DIR)/6_final.gds scripts/check_gds.py
+	@mkdir -p $(TOP_DIR)/reports
+	set -o pipefail; $(PYTHON) scripts/check_gds.py $< --top motueka_tsd --def $(TOP_DIR)/6_final.def \
+	  --macros acs_tile fakeram_256x128 fakeram7_256x32 | tee $@.tmp
+	mv $@.tmp $@
