@@ -1,6 +1,11 @@
-# Motueka-TSD top level: sign-off configuration
-include = "signoff/motueka_tsd.limits.toml"
+# Motueka-TSD top level: sign-off configuration. The IR drop check is fed at
+# the bumps, whose points scripts/bump_sources.py writes into the second file.
+include = ["signoff/motueka_tsd.limits.toml", "signoff/motueka_tsd.bumps.toml"]
 design = "designs/motueka_tsd.json"
+
+# The final DEF holds about a million instances once the rows are filled,
+# some thirty-five times the tile's, so each tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/motueka_tsd/1_synth.v"
@@ -29,12 +34,19 @@ lef = "build/acs_tile/views/acs_tile.lef"
 gds = "build/acs_tile/6_final.gds"
 lib = { slow = "build/acs_tile/views/acs_tile_ss.lib", typical = "build/acs_tile/views/acs_tile_tt.lib", fast = "build/acs_tile/views/acs_tile_ff.lib" }
 
+# SRAMs: the kit's abstracts and its one timing view, which the constraints
+# derate as a typical-only view. The kit ships no layout of either memory, so
+# the GDS holds their LEF pins alone and they are checked as black boxes.
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
 model = ["tb/models/fakeram7_256x32.v"]
 
 # Crossings
@@ -70,6 +82,31 @@ reason = "scan flops and chains are added after synthesis"
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "a burst is taken as single transfers, and protection and locking do not apply to this slave"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken on HTRANS[1] alone, so SEQ is served like NONSEQ and BUSY like IDLE"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+  "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+  "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "CTRL holds write data bits 1:0 and COUNT_CLEAR reads bit 0, and no register takes the other bits"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]",
+  "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]",
+  "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]",
+]
+reason = "every register reads back at most 16 bits, the counters being the widest, so the upper half of the read data is always 0"
 
 [[coverage.exclude]]
 module = "ahb_regs"
