@@ -20,7 +20,8 @@ signed off yet, and the README says which checks are still open.
      - Top
      - Tile
    * - Netlist
-     - ``build/motueka_tsd/4_place.v`` (placed)
+     - ``build/motueka_tsd/views/motueka_tsd.v`` after routing, until then
+       ``build/motueka_tsd/4_place.v`` (placed)
      - ``build/acs_tile/views/acs_tile.v`` (routed)
    * - LEF abstract
      - not yet written
@@ -29,17 +30,23 @@ signed off yet, and the README says which checks are still open.
      - not yet written
      - ``build/acs_tile/views/acs_tile_{ss,tt,ff}.lib``
    * - SPEF, SS, TT and FF
-     - after routing
+     - ``build/motueka_tsd/views/motueka_tsd_{ss,tt,ff}.spef``, after routing
      - ``build/acs_tile/views/acs_tile_{ss,tt,ff}.spef``
    * - GDS
-     - after routing
+     - ``build/motueka_tsd/6_final.gds``, after routing
      - ``build/acs_tile/6_final.gds``
    * - Pin order
      - the port list of *Motueka-TSD interface*
      - ``build/acs_tile/views/acs_tile_pins.txt``
    * - SDC
-     - ``constraints/motueka_tsd_{func,shift}.sdc``
+     - ``build/motueka_tsd/views/motueka_tsd_{func,shift}.sdc``, after routing
      - ``constraints/acs_tile_{func,shift}.sdc``
+
+The top's hand-off constraints are written from its final database with the
+clock tree built, so each port delay counts from a register's clock pin,
+which stands for the mean arrival at the port registers. The top's GDS holds
+each SRAM as the pins of its abstract, since the kit has no layout of
+either memory.
 
 The tile's timing views come from its routed database with its clock tree
 built, so their arcs include the tile's insertion delay. Each corner's view is written in a session of
