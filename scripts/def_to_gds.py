@@ -122,8 +122,10 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(args.top).copy_tree(top)
+    # No time stamps, so that the same layout always gives the same file
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     output.write(args.output, save)
     print(f"{args.output}: {len(list(output.each_cell()))} cells")
 

@@ -16,7 +16,7 @@ set channel [open $drc_report r]
 set markers [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file [file join $reports final_antennas.rpt]]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 puts "final checks: $markers routing markers, $antennas antenna violations, $wiring wiring faults"
 if {$markers + $antennas + $wiring > 0} {
     error "the routed tile fails its checks"

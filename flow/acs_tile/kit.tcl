@@ -23,6 +23,7 @@ set_dont_use $::env(TILE_DONT_USE)
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] pins.tcl]
+source $::env(PNR_HOOKS)
 set tile_dir $::env(TILE_DIR)
 set reports [file join $tile_dir reports]
 file mkdir $reports
@@ -43,19 +44,30 @@ proc save_stage {name} {
 }
 
 # Abstract for the top: pins, supply straps, and every tile layer blocked but
-# for a window round each pin on the path metric grid, wide enough for a V5 cut
-# from the top and the spacing to its neighbours
+# for a window round each pin. On the path metric grid the window is wide
+# enough for a V5 cut from the top and the spacing to its neighbours. The
+# edge pins on M3 get a window as long as the pin and a spacing wider, so that
+# the top's wires reach them from outside the tile: with M3 blocked whole,
+# the router found no access point on 7,080 of them.
 proc write_tile_abstract {file} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set die [$block getDieArea]
-    foreach name {M1 M2 M3 M4} {
+    foreach name {M1 M2 M4} {
         odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
-
     set grid_layer [$tech findLayer $::grid_layer]
-    set margin_x [expr {[$grid_layer getWidth] / 2 + [$grid_layer getSpacing]}]
-    set margin_y [$grid_layer getPitch]
+    block_round_pins $grid_layer [$grid_layer getPitch]
+    block_round_pins [$tech findLayer M3] 0
+    write_abstract_lef -bloat_factor 0 $file
+}
+
+# Obstructions on one layer over the whole tile but for a window round each
+# signal pin on it, margin_y beyond the pin's ends
+proc block_round_pins {layer margin_y} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set margin_x [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set windows {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL"} {
@@ -63,17 +75,17 @@ proc write_tile_abstract {file} {
         }
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[$box getTechLayer] ne $grid_layer} {
+                if {[$box getTechLayer] ne $layer} {
                     continue
                 }
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                lappend windows [list [expr {$x - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-                    [expr {$x + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+                lappend windows [list [expr {$x - $margin_x}] [expr {max([$box yMin] - $margin_y, [$die yMin])}] \
+                    [expr {$x + $margin_x}] [expr {min([$box yMax] + $margin_y, [$die yMax])}]]
             }
         }
     }
     if {[llength $windows] == 0} {
-        error "abstract: no pins on $::grid_layer"
+        error "abstract: no pins on [$layer getName]"
     }
 
     # Slabs between window edges, each blocked but for the windows that span it
@@ -95,18 +107,17 @@ proc write_tile_abstract {file} {
         foreach span [lsort -integer -index 0 $open] {
             lassign $span y0 y1
             if {$y0 > $y} {
-                odb::dbObstruction_create $block $grid_layer $left $y $right $y0
+                odb::dbObstruction_create $block $layer $left $y $right $y0
                 incr pieces
             }
             set y [expr {max($y, $y1)}]
         }
         if {$y < [$die yMax]} {
-            odb::dbObstruction_create $block $grid_layer $left $y $right [$die yMax]
+            odb::dbObstruction_create $block $layer $left $y $right [$die yMax]
             incr pieces
         }
     }
-    puts "abstract: [llength $windows] pin windows on $::grid_layer, $pieces blockages round them"
-    write_abstract_lef -bloat_factor 0 $file
+    puts "abstract: [llength $windows] pin windows on [$layer getName], $pieces blockages round them"
 }
 
 # Paths, slack and clock arrivals of a stage at each loaded corner, in ps

@@ -6,12 +6,12 @@ TILE_FLOW := flow/acs_tile
 TILE_RTL := rtl/acs_tile.v rtl/acs_unit.v rtl/clock_gate.v
 TILE_SDC := constraints/acs_tile_func.sdc
 TILE_SHIFT_SDC := constraints/acs_tile_shift.sdc
-TILE_COMMON := $(TILE_FLOW)/kit.tcl $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/level.mk $(TILE_SDC)
+TILE_COMMON := $(TILE_FLOW)/kit.tcl $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/level.mk $(TILE_SDC) $(PNR_HOOKS)
 
 TILE_ENV = TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) \
   KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_SET_RC=$(KIT_SET_RC) \
   KIT_TRACKS=$(KIT_TRACKS) KIT_RCX_RULES=$(KIT_RCX_RULES) TILE_LIBS="$(KIT_LIBS_SS)" \
-  TILE_DONT_USE="$(LAYOUT_DONT_USE)"
+  TILE_DONT_USE="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS)
 
 # Stages that repair hold also load the fast corner
 TILE_BOTH_CORNERS = TILE_FAST_LIBS="$(KIT_LIBS_FF)"
