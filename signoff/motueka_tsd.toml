@@ -27,14 +27,19 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 
-# Scan ports, idle in functional mode and timed at half the period of their
-# chain's clock, as in the tile
+# Scan ports, idle in functional mode. Inputs take half the period of their
+# chain's clock. Outputs leave 90% of it inside, because each core chain ends
+# in a tile up to 400 um from its port.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 10.0]
 load_ff = 10.0
 
 # Hardened tile, timed by its own views
