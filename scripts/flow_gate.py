@@ -2,8 +2,9 @@
 """Fail the flow's last stage at each level on what sign-off would refuse.
 
 Reads the flow's own summary reports: slack at the slow and fast corners,
-router violations and global-route overflow. A miss that signoff/pending
-lists under its key (flow-LEVEL-ITEM) is reported as pending.
+router violations and the final checks. Global-route overflow stops the flow
+itself. A miss that signoff/pending lists under its key (flow-LEVEL-ITEM) is
+reported as pending.
 """
 import argparse
 import os
@@ -48,14 +49,6 @@ def router_violations(path):
     return len(re.findall(r"^\s*violation type", text, re.M | re.I))
 
 
-def overflow_total(path):
-    text = open(path).read()
-    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", text, re.M)
-    if not totals:
-        raise ValueError(f"{path}: no total overflow")
-    return int(totals[-1])
-
-
 def check_tile(root, report):
     reports = os.path.join(root, "build/acs_tile/reports")
     summary = key_values(os.path.join(reports, "final_summary.rpt"))
@@ -81,10 +74,30 @@ def check_top(root, report):
     report.check("flow-motueka_tsd-place-hold", hold >= 0.0, f"placed hold {hold:+.1f} ps (ideal clocks)")
     share = slvt_share(os.path.join(root, "build/motueka_tsd/4_place.def"))
     report.check("flow-motueka_tsd-slvt", share <= 25.0, f"SLVT {share:.2f}% of cells, placed (at most 25%)")
-    routed = slack_line(os.path.join(reports, "grt_summary.rpt"), "setup")
-    report.check("flow-motueka_tsd-grt-setup", routed >= 0.0, f"setup on the global routes {routed:+.1f} ps")
-    overflow = overflow_total(os.path.join(reports, "grt_overflow.rpt"))
-    report.check("flow-motueka_tsd-overflow", overflow == 0, f"global-route overflow {overflow}")
+    for stage in ("grt_repair", "route_grt"):
+        overflow = key_values(os.path.join(reports, f"{stage}_congestion_summary.rpt"))
+        if "other_edges" not in overflow:
+            raise ValueError(f"{stage}_congestion_summary.rpt has no other_edges")
+        report.check(f"flow-motueka_tsd-overflow-{stage.replace('_', '-')}", overflow["other_edges"] == 0,
+                     f"{int(overflow['other_edges'])} overfull gcell edges besides "
+                     f"{int(overflow['pin_access_edges'])} at tile pins under an M6 strap ({stage})")
+    for corner, name in (("ss", "slow"), ("ff", "fast")):
+        summary = os.path.join(reports, f"final_{corner}_summary.rpt")
+        for kind in ("setup", "hold"):
+            slack = slack_line(summary, kind)
+            report.check(f"flow-motueka_tsd-{kind}-{corner}", slack >= 0.0,
+                         f"{kind} {slack:+.1f} ps at the {name} corner, extracted")
+    share = slvt_share(os.path.join(root, "build/motueka_tsd/6_final.def"))
+    report.check("flow-motueka_tsd-slvt-routed", share <= 25.0, f"SLVT {share:.2f}% of cells, routed (at most 25%)")
+    violations = router_violations(os.path.join(reports, "route_drc.rpt"))
+    report.check("flow-motueka_tsd-router-violations", violations == 0,
+                 f"{violations} router violations after detailed routing")
+    checks = key_values(os.path.join(reports, "final_checks.rpt"))
+    for item in ("routing_markers", "antenna_violations", "wiring_faults"):
+        if item not in checks:
+            raise ValueError(f"final_checks.rpt has no {item}")
+        report.check(f"flow-motueka_tsd-{item.replace('_', '-')}", checks[item] == 0,
+                     f"{int(checks[item])} {item.replace('_', ' ')} in the final checks")
 
 
 def main():

@@ -26,7 +26,12 @@ set_top_rc
 # Parasitics. The kit has one set of extraction rules, so the corners differ
 # only in their cells.
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef [file join $views motueka_tsd_$corner.spef]
+set spef [file join $views motueka_tsd_$corner.spef]
+write_spef $spef
+
+# Timing at this corner on the extracted parasitics, scan enable held low
+read_spef $spef
+report_top_stage final_$corner
 
 if {$corner eq "ss"} {
     write_verilog -remove_cells $physical_only_cells [file join $views motueka_tsd.v]

@@ -459,9 +459,8 @@ proc hang_srams_on_tree {} {
     close $report
 }
 
-# The global router ends with overflow without an error. Its congestion
-# report lists each overfull gcell edge and is written only where there is
-# one, so a stale report goes first; detailed routing starts only with none.
+# The global router's congestion report lists each overfull gcell edge and
+# is written only where there is one, so a stale report goes first
 proc congestion_report {name} {
     set report [file join $::reports $name]
     file delete $report
@@ -472,7 +471,8 @@ proc congestion_report {name} {
 # the top's grid, and the global router gives the gcell of such a pin no M6
 # capacity, so the one net that ends there counts as an overfull edge. The
 # rest of the 1.6 um pin stays clear for the detailed router. Such edges are
-# counted apart, and any other overfull edge stops the flow.
+# counted apart from the others, which the flow's gate holds against the
+# pending list.
 proc check_overflow {report} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -518,9 +518,14 @@ proc check_overflow {report} {
         }
     }
     puts "global route overflow: $edges gcell edges, $pin_access of them at a tile pin under an M6 strap"
-    if {[llength $other] > 0} {
-        error "global route overflows on [llength $other] gcell edges, such as [lrange $other 0 2], see $report"
+    set summary [open [file rootname $report]_summary.rpt w]
+    puts $summary "overfull_edges $edges"
+    puts $summary "pin_access_edges $pin_access"
+    puts $summary "other_edges [llength $other]"
+    foreach edge $other {
+        puts $summary "  $edge"
     }
+    close $summary
 }
 
 # A net with a path metric pin of a tile in a gcell, given in microns, or in

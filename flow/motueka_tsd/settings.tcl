@@ -59,10 +59,13 @@ set setup_margin 5
 set hold_margin 10
 set slvt_share_limit 0.20
 
-# Routing. Clock nets keep to M4 and up, where the tree was estimated, and
-# global-route adjustments are set by layer.
+# Routing. Clock nets keep to M4 and up, where the tree was estimated. The
+# only overfull edges left after repair were horizontal ones in the middle
+# channel beside the spine, where the decisions of the tiles in rows 1 and 2
+# enter it, and that channel holds few cells; M2 and M4 therefore keep less
+# in reserve for pin access than the 0.5 and 0.15 of the first routes.
 set clock_route_layers M4-M7
-set route_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.05 M7 0.1}
+set route_adjustments {M2 0.35 M3 0.4 M4 0.1 M5 0.15 M6 0.05 M7 0.1}
 
 # Fill. Each gap takes fill of its neighbours' threshold voltage.
 set fill_cells {}
