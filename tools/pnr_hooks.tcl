@@ -7,6 +7,11 @@ proc keep_nets_on_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
 
+# Nets given back the whole layer range
+proc free_nets_layers {nets} {
+    set_net_routing -reset $nets
+}
+
 # No noise cures. Unasked, laypnr's repairs give every net into or over a
 # hardened block sharp edges, cutting the shuffle into stages of some 20 um;
 # the specification sets no noise limit that these would serve.
