@@ -763,6 +763,8 @@ def main():
                         help="score the committed order against the current tile views, without a search")
     parser.add_argument("--rows", action="store_true",
                         help="try every order of the committed order's rows and half rows without a three-row hop")
+    parser.add_argument("--unmirrored", action="store_true",
+                        help="keep the committed order with no column mirrored in x, and score and write it")
     parser.add_argument("--output", default=OUTPUT)
     parser.add_argument("--report", default=REPORT)
     args = parser.parse_args()
@@ -795,6 +797,16 @@ def main():
         result = evaluation.score(order, flips)
         plan = anneal(evaluation, PLAN_ORDER, [0] * TILES, 1500, 0, flips_only=True)[3]
         args.output = os.devnull
+        write_outputs(fp, result, order, flips, bm_edge, source, maps[0], plan, args)
+        return
+
+    if args.unmirrored:
+        order, flips = read_order(args.output, bm_edge)
+        flips = [0] * TILES
+        tile_pins = pins if maps[0] is None else slot_pins(width, height, maps[0])
+        evaluation = Evaluation(fp, tile_pins, bm_edge, target, width, height)
+        result = evaluation.score(order, flips)
+        plan = anneal(evaluation, PLAN_ORDER, [0] * TILES, 1500, 0, flips_only=True)[3]
         write_outputs(fp, result, order, flips, bm_edge, source, maps[0], plan, args)
         return
 

@@ -79,26 +79,46 @@ set spine_right [column_right 4]
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
 
 # Tiles, at the positions and orientations of the tile order. The tile's
-# path metric pins stand on its own M5 tracks, so each copy moves by less than
-# one pitch until they meet the top's M5 tracks: east in the columns west of a
-# column channel and west in the others, so that no channel grows. A column's
-# tiles share one mirroring and so one shift.
-set grid_tracks [$block findTrackGrid [[$db getTech] findLayer M5]]
-set track_origin [lindex [$grid_tracks getGridX] 0]
-set track_pitch [expr {[lindex [$grid_tracks getGridX] 1] - $track_origin}]
-set grid_pin_x [tile_grid_pin_x $tile_master]
+# path metric pins stand on its own M5 tracks and its edge pins on its own M3
+# tracks, so each copy moves by less than the two pitches' common multiple
+# until both meet the top's tracks: east in the columns west of a column
+# channel and west in the others, so that no channel grows. M3 only holds
+# wires on its tracks, so an edge pin off them has no access point. A tile
+# mirrored in x cannot meet both layers' tracks.
+set tech [$db getTech]
+set alignments {}
+foreach layer_name {M5 M3} {
+    set grid_tracks [$block findTrackGrid [$tech findLayer $layer_name]]
+    set origin [lindex [$grid_tracks getGridX] 0]
+    set pitch [expr {[lindex [$grid_tracks getGridX] 1] - $origin}]
+    lappend alignments [list $origin $pitch [tile_pin_x $tile_master $layer_name]]
+}
 set tile_width_dbu [$tile_master getWidth]
 foreach inst [instances_of acs_tile] {
     set name [$inst getName]
     lassign $tile_place($name) row column orient
     set x [um [column_left [lindex {1 3 5 7} $column]]]
     set y [row_bottom [lindex {1 3 5 7} $row]]
-    set pin_x [expr {$orient in {MY R180} ? $tile_width_dbu - $grid_pin_x : $grid_pin_x}]
-    set shift [expr {($track_origin - $x - $pin_x) % $track_pitch}]
-    if {$column % 2 == 1 && $shift > 0} {
-        set shift [expr {$shift - $track_pitch}]
+    set direction [expr {$column % 2 == 1 ? -1 : 1}]
+    set found ""
+    for {set step 0} {$step < 144 * [um 0.001] && $found eq ""} {incr step} {
+        set shift [expr {$direction * $step}]
+        set on_tracks 1
+        foreach alignment $alignments {
+            lassign $alignment origin pitch pin_x
+            set pin_x [expr {$orient in {MY R180} ? $tile_width_dbu - $pin_x : $pin_x}]
+            if {($x + $shift + $pin_x - $origin) % $pitch != 0} {
+                set on_tracks 0
+            }
+        }
+        if {$on_tracks} {
+            set found $shift
+        }
     }
-    set x [expr {($x + $shift) / double([$block getDefUnits])}]
+    if {$found eq ""} {
+        error "$name ($orient) cannot have both its M5 and its M3 pins on the top's tracks"
+    }
+    set x [expr {($x + $found) / double([$block getDefUnits])}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 check_tile_grid_pins

@@ -59,56 +59,61 @@ proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
 
-# x of the first path metric pin on the tile's M5 grid, in the master's frame
-proc tile_grid_pin_x {master} {
+# x of the first signal pin of a tile on one layer, in the master's frame:
+# the path metric grid on M5, the edge pins on M3
+proc tile_pin_x {master layer} {
     foreach mterm [$master getMTerms] {
-        if {![string match pm_* [$mterm getName]]} {
+        if {[$mterm getSigType] ne "SIGNAL"} {
             continue
         }
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getName] eq "M5"} {
+                if {[[$box getTechLayer] getName] eq $layer} {
                     return [expr {([$box xMin] + [$box xMax]) / 2}]
                 }
             }
         }
     }
-    error "[$master getName] has no path metric pin on M5"
+    error "[$master getName] has no signal pin on $layer"
 }
 
-# Every path metric pin of every tile on one of the top's M5 tracks
+# Every signal pin of every tile on one of the top's tracks: 1,664 path
+# metric pins on M5 and 589 edge pins on M3 (the clock pin is no signal pin)
 proc check_tile_grid_pins {} {
     set block [ord::get_db_block]
-    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
-    set origin [lindex [$grid getGridX] 0]
-    set pitch [expr {[lindex [$grid getGridX] 1] - $origin}]
+    set tech [[ord::get_db] getTech]
     set pins 0
     set off {}
-    foreach inst [instances_of acs_tile] {
-        set box [$inst getBBox]
-        set mirrored [expr {[$inst getOrient] in {MY R180}}]
-        foreach mterm [[$inst getMaster] getMTerms] {
-            if {![string match pm_* [$mterm getName]]} {
-                continue
-            }
-            foreach mpin [$mterm getMPins] {
-                foreach shape [$mpin getGeometry] {
-                    if {[[$shape getTechLayer] getName] ne "M5"} {
-                        continue
-                    }
-                    incr pins
-                    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-                    set x [expr {$mirrored ? [$box xMax] - $x : [$box xMin] + $x}]
-                    if {($x - $origin) % $pitch != 0} {
-                        lappend off "[$inst getName]/[$mterm getName]"
+    foreach layer_name {M5 M3} {
+        set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+        set origin [lindex [$grid getGridX] 0]
+        set pitch [expr {[lindex [$grid getGridX] 1] - $origin}]
+        foreach inst [instances_of acs_tile] {
+            set box [$inst getBBox]
+            set mirrored [expr {[$inst getOrient] in {MY R180}}]
+            foreach mterm [[$inst getMaster] getMTerms] {
+                if {[$mterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach mpin [$mterm getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        if {[[$shape getTechLayer] getName] ne $layer_name} {
+                            continue
+                        }
+                        incr pins
+                        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                        set x [expr {$mirrored ? [$box xMax] - $x : [$box xMin] + $x}]
+                        if {($x - $origin) % $pitch != 0} {
+                            lappend off "[$inst getName]/[$mterm getName]"
+                        }
                     }
                 }
             }
         }
     }
-    puts "tile grid pins on the top's M5 tracks: [expr {$pins - [llength $off]}] of $pins"
-    if {$pins != 16 * 1664 || [llength $off] > 0} {
-        error "tile grid pins: $pins found, [llength $off] off the M5 tracks, such as [lrange $off 0 4]"
+    puts "tile pins on the top's M5 and M3 tracks: [expr {$pins - [llength $off]}] of $pins"
+    if {$pins != 16 * (1664 + 589) || [llength $off] > 0} {
+        error "tile pins: $pins found, [llength $off] off the top's tracks, such as [lrange $off 0 4]"
     }
 }
 
@@ -569,15 +574,17 @@ proc report_top_stage {stage} {
     close $summary
 }
 
-# Routing layers. M2 and M3 carry the cells' own wiring, so the long buses
-# are steered onto M4 to M7, and the shuffle keeps to M6 and M7 over the
-# tiles, where the top owns only those.
+# Routing layers. The shuffle, held to M6 and M7 from placement on, is free
+# to leave them in the channels now: held to them, the detailed router found
+# more nets than M7 tracks over the east tiles and beside them, where the
+# repeaters of the three-row hops stand in one column of sites (148,000
+# violations).
 proc set_top_routing {} {
     set_routing_layers -signal M2-M7 -clock $::clock_route_layers
     dict for {layer adjustment} $::route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    keep_nets_on_layers [shuffle_nets] M6-M7
+    free_nets_layers [shuffle_nets]
 }
 
 # Clock nets of the tiles and of the registers. The path metric loop

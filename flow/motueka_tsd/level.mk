@@ -44,9 +44,10 @@ top-route: $(TOP_DIR)/6_route.odb
 top-loop: $(TOP_DIR)/reports/loop_estimate.rpt
 
 # Tile order and array geometry, rewritten only on request because the result
-# is committed with its generator
+# is committed with its generator. ORDER_ARGS=--unmirrored keeps the
+# committed order and takes every column unmirrored in x.
 top-order: $(TOP_TILE_LEF)
-	$(PYTHON) scripts/tile_order.py --lef $(TOP_TILE_LEF) --threads $(THREADS)
+	$(PYTHON) scripts/tile_order.py --lef $(TOP_TILE_LEF) --threads $(THREADS) $(ORDER_ARGS)
 
 # Synthesis, with the tile and the SRAMs as cells of their Liberty views
 $(TOP_DIR)/1_synth.hash: FORCE
