@@ -26,12 +26,12 @@ set label_outputs [get_ports {lab_data[*] lab_valid lab_first}]
 set_output_delay {*}$core_outside -max 430 $label_outputs
 set_output_delay {*}$core_outside -min 0 $label_outputs
 
-# Scan ports of the core chains, idle in this mode. Inputs take half the
-# period. Outputs leave 90% of it inside, because each chain ends in a tile
-# up to 400 um from its port and nothing samples it in this mode.
+# Scan ports of the core chains, idle in this mode. Each chain starts and
+# ends up to 400 um from its ports, and its flops and the ports only matter in
+# shift, so both sides keep 90% of the period inside.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_outside -max 476 $core_scan_inputs
+set_input_delay {*}$core_outside -max 95.2 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 95.2 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
@@ -46,9 +46,9 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Scan ports of the fabric chain, idle in this mode: half the period in, a
-# tenth out, as for the core chains
-set_input_delay {*}$fabric_outside -max 1250 [get_ports {scan_in[16]}]
+# Scan ports of the fabric chain, idle in this mode: a tenth of the period
+# outside, as for the core chains
+set_input_delay {*}$fabric_outside -max 250 [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric_outside -max 250 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[16]}]

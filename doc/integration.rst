@@ -106,8 +106,7 @@ mean arrival of the clock at the block's port registers, at SS, 0.63 V and
    * - ``scan_*``
      - both, 5 ns in shift
      - Half the shift period. In functional mode, where nothing samples
-       them, inputs take half the period of their chain's clock and outputs
-       a tenth of it.
+       them, a tenth of the period of their chain's clock.
 
 Each input is timed with a ``BUFx2_ASAP7_75t_L`` driver, and each output
 with a 10 fF load. ``core_clk`` and ``fabric_clk`` are asynchronous. The

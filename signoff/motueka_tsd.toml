@@ -27,19 +27,15 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 
-# Scan ports, idle in functional mode. Inputs take half the period of their
-# chain's clock. Outputs leave 90% of it inside, because each core chain ends
-# in a tile up to 400 um from its port.
+# Scan ports, idle in functional mode. Each core chain starts and ends up to
+# 400 um from its ports, so both sides keep 90% of the period of the chain's
+# clock inside.
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 50.0]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
+input_pct = [0.0, 10.0]
 output_pct = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
 # Hardened tile, timed by its own views
