@@ -44,11 +44,11 @@ proc save_stage {name} {
 }
 
 # Abstract for the top: pins, supply straps, and every tile layer blocked but
-# for a window round each pin. On the path metric grid the window is wide
-# enough for a V5 cut from the top and the spacing to its neighbours. The
-# edge pins on M3 get a window as long as the pin and a spacing wider, so that
-# the top's wires reach them from outside the tile: with M3 blocked whole,
-# the router found no access point on 7,080 of them.
+# for a window one spacing wider than each pin. On the path metric grid the
+# window is also a pitch longer, for a V5 cut from the top. The edge pins on
+# M3 get a window as long as the pin, so that the top's wires reach them from
+# outside the tile: with M3 blocked whole, the router found no access point
+# on 7,080 of them.
 proc write_tile_abstract {file} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -67,7 +67,7 @@ proc write_tile_abstract {file} {
 proc block_round_pins {layer margin_y} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
-    set margin_x [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set spacing [$layer getSpacing]
     set windows {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL"} {
@@ -78,9 +78,8 @@ proc block_round_pins {layer margin_y} {
                 if {[$box getTechLayer] ne $layer} {
                     continue
                 }
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                lappend windows [list [expr {$x - $margin_x}] [expr {max([$box yMin] - $margin_y, [$die yMin])}] \
-                    [expr {$x + $margin_x}] [expr {min([$box yMax] + $margin_y, [$die yMax])}]]
+                lappend windows [list [expr {[$box xMin] - $spacing}] [expr {max([$box yMin] - $margin_y, [$die yMin])}] \
+                    [expr {[$box xMax] + $spacing}] [expr {min([$box yMax] + $margin_y, [$die yMax])}]]
             }
         }
     }
