@@ -1,5 +1,5 @@
-# Equivalence of each level's last netlist with its RTL: the routed tile's
-# netlist from its views, and the top's placed netlist.
+# Equivalence of each level's last netlist with its RTL: each level's routed
+# netlist from its views.
 
 EQCHECK := eqcheck
 EQUIV_JOB := $(PYTHON) tools/equiv/job.py
@@ -9,15 +9,16 @@ EQUIV_TOP_WALL := 900
 EQUIV_TILE_DIR := $(TILE_DIR)/equiv
 EQUIV_TOP_DIR := $(TOP_DIR)/equiv
 EQUIV_TILE_NETLIST ?= $(TILE_DIR)/views/acs_tile.v
-EQUIV_TOP_NETLIST ?= $(TOP_DIR)/4_place.v
+EQUIV_TOP_NETLIST ?= $(TOP_DIR)/views/motueka_tsd.v
 
 .PHONY: equiv equiv-tile equiv-top
 # One proof at a time, each on its own thread budget
 .NOTPARALLEL: equiv
 equiv: equiv-tile equiv-top
 
-# Last netlists. The routed tile's comes with its views.
+# Last netlists, which come with the views
 $(TILE_DIR)/views/acs_tile.v: $(TILE_DIR)/views/acs_tile.lef
+$(TOP_DIR)/views/motueka_tsd.v: $(TOP_DIR)/views/motueka_tsd_ss.spef
 
 $(TILE_DIR)/4_place.v: $(TILE_DIR)/4_place.odb $(TILE_FLOW)/netlist.tcl
 	env LEVEL_DIR=$(TILE_DIR) $(PNR_RUN) -log $(TILE_DIR)/logs/4_netlist.log $(TILE_FLOW)/netlist.tcl > /dev/null \

@@ -123,7 +123,7 @@ check-scan-tile:
 # Scan shift of the top netlist through all 17 chains, four-state, with the
 # routed tile netlist in every tile, the SRAM models, the kit's cell models and
 # no timing. SCAN_TOP_NETLIST points the check at another copy of the top.
-SCAN_TOP_NETLIST ?= $(BUILD)/motueka_tsd/4_place.v
+SCAN_TOP_NETLIST ?= $(BUILD)/motueka_tsd/views/motueka_tsd.v
 SCAN_TOP_TILE_NETLIST ?= $(BUILD)/acs_tile/views/acs_tile.v
 SCAN_TOP_DIR := $(SIM_DIR)/scan_top
 
