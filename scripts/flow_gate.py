@@ -74,7 +74,7 @@ def check_top(root, report):
     report.check("flow-motueka_tsd-place-hold", hold >= 0.0, f"placed hold {hold:+.1f} ps (ideal clocks)")
     share = slvt_share(os.path.join(root, "build/motueka_tsd/4_place.def"))
     report.check("flow-motueka_tsd-slvt", share <= 25.0, f"SLVT {share:.2f}% of cells, placed (at most 25%)")
-    for stage in ("grt_repair", "route_grt"):
+    for stage in ("grt_repair", "route_grt", "eco_grt"):
         overflow = key_values(os.path.join(reports, f"{stage}_congestion_summary.rpt"))
         if "other_edges" not in overflow:
             raise ValueError(f"{stage}_congestion_summary.rpt has no other_edges")
@@ -89,9 +89,10 @@ def check_top(root, report):
                          f"{kind} {slack:+.1f} ps at the {name} corner, extracted")
     share = slvt_share(os.path.join(root, "build/motueka_tsd/6_final.def"))
     report.check("flow-motueka_tsd-slvt-routed", share <= 25.0, f"SLVT {share:.2f}% of cells, routed (at most 25%)")
-    violations = router_violations(os.path.join(reports, "route_drc.rpt"))
-    report.check("flow-motueka_tsd-router-violations", violations == 0,
-                 f"{violations} router violations after detailed routing")
+    for stage, name in (("route", "router-violations"), ("eco_route", "eco-router-violations")):
+        violations = router_violations(os.path.join(reports, f"{stage}_drc.rpt"))
+        report.check(f"flow-motueka_tsd-{name}", violations == 0,
+                     f"{violations} router violations after detailed routing ({stage})")
     checks = key_values(os.path.join(reports, "final_checks.rpt"))
     for item in ("routing_markers", "antenna_violations", "wiring_faults"):
         if item not in checks:

@@ -14,8 +14,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing 0.2 -pitch $strap_pitch_m6 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing 0.2 -pitch $strap_pitch_m7 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -spacing 1.0 -pitch $strap_pitch_m8 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -spacing 1.0 -pitch $strap_pitch_m9 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

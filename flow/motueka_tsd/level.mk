@@ -49,11 +49,14 @@ top-loop: $(TOP_DIR)/reports/loop_estimate.rpt
 top-order: $(TOP_TILE_LEF)
 	$(PYTHON) scripts/tile_order.py --lef $(TOP_TILE_LEF) --threads $(THREADS) $(ORDER_ARGS)
 
-# Synthesis, with the tile and the SRAMs as cells of their Liberty views
-$(TOP_DIR)/1_synth.hash: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl,$(TOP_DONT_USE) keep)
+# Synthesis, with the tile and the SRAMs as cells of their Liberty views.
+# Each stage reruns when the content of its inputs changes, not their dates,
+# so earlier stages are order-only prerequisites: a tile rebuilt to the same
+# views leaves the top as it is.
+$(TOP_DIR)/1_synth.hash: $(TOP_TILE_LEF) FORCE
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(TOP_TILE_LIB),$(TOP_DONT_USE) keep)
 
-$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash $(KIT_LIBS_SS) $(TOP_TILE_LIB)
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash | $(KIT_LIBS_SS)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	env SYNTH_TOP=motueka_tsd SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_LIBS="$(KIT_LIBS_SS) $(KIT_FAKERAM_LIBS) $(TOP_TILE_LIB)" \
@@ -69,49 +72,49 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash $(KIT_LIBS_SS) $(TOP_TILE_LIB)
 $(TOP_DIR)/2_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_TILE_LEF) FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/1_synth.v $(TOP_TILE_LEF) $(TOP_COMMON) $(TOP_FLOW)/2_floorplan.tcl,)
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash $(TOP_DIR)/1_synth.v
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash | $(TOP_DIR)/1_synth.v
 	$(call top_stage,2_floorplan)
 
 # Power grid
 $(TOP_DIR)/3_pdn.hash: $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/3_pdn.tcl,)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash $(TOP_DIR)/2_floorplan.odb
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash | $(TOP_DIR)/2_floorplan.odb
 	$(call top_stage,3_pdn)
 
 # Placement of the top's own logic, with ideal clocks, and the scan chains
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/3_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/4_place.tcl $(TOP_FLOW)/scan.tcl $(TOP_TILE_SCAN),)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash $(TOP_DIR)/3_pdn.odb
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash | $(TOP_DIR)/3_pdn.odb
 	$(call top_stage,4_place)
 
 # Clock tree, SRAMs on the tree, repair at both corners
 $(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/4_place.odb $(TOP_COMMON) $(TOP_FLOW)/5_cts.tcl,)
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash $(TOP_DIR)/4_place.odb $(KIT_LIBS_FF)
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash | $(TOP_DIR)/4_place.odb $(KIT_LIBS_FF)
 	$(call top_stage,5_cts,$(TOP_BOTH_CORNERS))
 
 # Global route and repair on it
 $(TOP_DIR)/6_grt.hash: $(TOP_DIR)/5_cts.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/5_cts.odb $(TOP_COMMON) $(TOP_FLOW)/6_grt.tcl,)
 
-$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/6_grt.hash $(TOP_DIR)/5_cts.odb
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/6_grt.hash | $(TOP_DIR)/5_cts.odb
 	$(call top_stage,6_grt,$(TOP_BOTH_CORNERS))
 
 # Fill and detailed route
 $(TOP_DIR)/6_route.hash: $(TOP_DIR)/6_grt.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_grt.odb $(TOP_COMMON) $(TOP_FLOW)/6_route.tcl,)
 
-$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash $(TOP_DIR)/6_grt.odb
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash | $(TOP_DIR)/6_grt.odb
 	$(call top_stage,6_route)
 
 # Trial global route of the placement, congestion map and spine loads
 $(TOP_DIR)/5_grt.hash: $(TOP_DIR)/4_place.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/4_place.odb $(TOP_COMMON) $(TOP_FLOW)/5_grt.tcl $(TOP_FLOW)/congestion_map.py,)
 
-$(TOP_DIR)/5_grt.odb: $(TOP_DIR)/5_grt.hash $(TOP_DIR)/4_place.odb
+$(TOP_DIR)/5_grt.odb: $(TOP_DIR)/5_grt.hash | $(TOP_DIR)/4_place.odb
 	$(call top_stage,5_grt)
 	sed -n '/GRT-0096/,/^Total/p' $(TOP_DIR)/logs/5_grt.log > $(TOP_DIR)/reports/grt_overflow.rpt
 	test -s $(TOP_DIR)/reports/grt_overflow.rpt || { echo "no overflow table in the global route log"; exit 1; }
@@ -137,16 +140,24 @@ top_late_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && env $(TOP_ENV) $
   -log $(TOP_DIR)/logs/$(1)$(3).log $(TOP_FLOW)/$(1).tcl > /dev/null \
   || { tail -30 $(TOP_DIR)/logs/$(1)$(3).log; exit 1; }
 
-.PHONY: top-final top-views top-gds
+.PHONY: top-eco top-final top-views top-gds
+top-eco: $(TOP_DIR)/6_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-views: $(TOP_DIR)/views/motueka_tsd_ss.spef
 top-gds: $(TOP_DIR)/reports/gds_check.rpt
 
 # Final checks, fill, routed database and netlist
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/6_route.odb FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_route.odb $(TOP_FINAL_COMMON) $(TOP_FLOW)/6_final.tcl,)
+# Repair on the extracted routes, the touched nets routed again
+$(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_route.odb $(TOP_FINAL_COMMON) $(TOP_FLOW)/6_eco.tcl,)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash $(TOP_DIR)/6_route.odb
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash | $(TOP_DIR)/6_route.odb $(KIT_LIBS_FF)
+	$(call top_late_stage,6_eco,KIT_RCX_RULES=$(KIT_RCX_RULES) $(TOP_BOTH_CORNERS))
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/6_eco.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_eco.odb $(TOP_FINAL_COMMON) $(TOP_FLOW)/6_final.tcl,)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash | $(TOP_DIR)/6_eco.odb
 	$(call top_late_stage,6_final)
 
 # Views for hand-off, one session a corner, and one more for the scan shift
@@ -156,7 +167,7 @@ TOP_VIEW_ENV = KIT_RCX_RULES=$(KIT_RCX_RULES) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) VIE
 $(TOP_DIR)/views.hash: $(TOP_DIR)/6_final.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_final.odb $(TOP_FINAL_COMMON) $(TOP_SHIFT_SDC) $(TOP_FLOW)/7_views.tcl,)
 
-$(TOP_DIR)/views/motueka_tsd_ss.spef: $(TOP_DIR)/views.hash $(KIT_LIBS_TT) $(KIT_LIBS_FF)
+$(TOP_DIR)/views/motueka_tsd_ss.spef: $(TOP_DIR)/views.hash | $(KIT_LIBS_TT) $(KIT_LIBS_FF)
 	@mkdir -p $(TOP_DIR)/views
 	$(call top_late_stage,7_views,$(TOP_VIEW_ENV) VIEW_CORNER=SS VIEW_MODE=shift,_shift)
 	$(call top_late_stage,7_views,$(TOP_VIEW_ENV) VIEW_CORNER=SS,_ss)

@@ -29,6 +29,11 @@ set hop_budget_ps 200.0
 set bump_pitch 50.0
 set strap_width_m8 1.6
 set strap_width_m9 1.6
+# M8 and M9 pairs every 12.5 um, four to a bump pitch. At two, the first
+# sign-off read 8.7% of drop on VDD and 10.2% on VSS, most of it along M9,
+# which has 0.4 ohm a square, and M8, which may be no wider than 2 um.
+set strap_pitch_m8 12.5
+set strap_pitch_m9 12.5
 set strap_width_m7 0.544
 set strap_width_m6 0.544
 set strap_pitch_m7 10.8
@@ -82,3 +87,9 @@ foreach vt {L R SL} {
         lappend physical_only_cells ${base}_ASAP7_75t_$vt
     }
 }
+
+# Repair on the extracted routes. Sign-off's own extraction read the routed
+# loop about 22 ps worse and the slew at a few path metric inputs up to 20%
+# over what the flow saw, so this repair keeps that much in hand.
+set eco_setup_margin 25
+set eco_slew_margin 25
