@@ -84,10 +84,10 @@ reason = "held while the synchronized request or acknowledge is high"
 
 # Scan is added by the layout flow and compared in functional mode
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis"
+reason = "scan flops and chains are added after synthesis, and the chains drive the tiles' scan inputs, which the RTL ties low and the tiles read only in shift"
 
 [[allow]]
 what = "unread_input"
