@@ -117,8 +117,11 @@ test or run that covers each case and what it showed. Run records are in
        returns the plan's order with the west half mirrored, and the east
        half still carries most of the global-route overflow (33,225, run
        07c), because two three-row hops share the M7 over the east tiles.
-       Orders without them routed worse (run 09). Open, listed in
-       ``signoff/pending``
+       Orders without them routed worse (run 09). Closed by run 10: the top
+       no longer routes path metric bits 3:0, which are always zero there,
+       and the overflow fell to 124 tracks. Run 11 then took every column
+       unmirrored in x so that the tiles' M3 pins meet the top's tracks, and
+       the top routed with no router violation.
    * - C2
      - After a core reset alone, the first frame could start before the core
        had loaded the synchronized pair, and so run with the reset values of

@@ -115,22 +115,26 @@ score, put six of the eight buses between rows 1 and 2 into the east half (see
 *Motueka-TSD design review*, case C1).
 
 With the path metric pins on the grid over the tiles, a bus ends over its
-tile and the search scores the M6 and M7 over each tile as well. It now
-returns the plan's order with the west half mirrored, every column mirrored
-as a whole so that all its tiles take one shift onto the top's tracks:
+tile and the search scores the M6 and M7 over each tile as well. It returned
+the plan's order with the west half mirrored in x. The top now ties path
+metric bits 3:0 low at every tile input instead of routing them, since every
+metric is a multiple of 16, so each bus carries 288 wires (run record 10).
+No tile is mirrored in x any more: ASAP7 holds M3 wires to their tracks, and
+a tile mirrored in x cannot have both its M3 edge pins and its M5 grid pins
+on the top's tracks (run record 11). The order stays, and the rows alternate
+R0 and MX so that every tile's branch metric edge faces its band:
 
-=====  =========  =========  =====  =======  =======
-Row    Col 0      Col 1      Spine  Col 2    Col 3
-=====  =========  =========  =====  =======  =======
-0      10 (MY)    5 (MY)     SRAM   4        2
-1      13 (R180)  11 (R180)  SRAM   6 (MX)   9 (MX)
-2      14 (MY)    7 (MY)     SRAM   12       3
-3      15 (R180)  0 (R180)   SRAM   8 (MX)   1 (MX)
-=====  =========  =========  =====  =======  =======
+=====  =======  =======  =====  =======  =======
+Row    Col 0    Col 1    Spine  Col 2    Col 3
+=====  =======  =======  =====  =======  =======
+0      10       5        SRAM   4        2
+1      13 (MX)  11 (MX)  SRAM   6 (MX)   9 (MX)
+2      14       7        SRAM   12       3
+3      15 (MX)  0 (MX)   SRAM   8 (MX)   1 (MX)
+=====  =======  =======  =====  =======  =======
 
-Two of its hops (tile 2 to tile 1 and tile 8 to tile 4) span three rows and
-share the only vertical layer over the east tiles, which is where most of
-the top's remaining global-route overflow sits (run records 07 and 09).
+Row 0 is the north row. Two hops (tile 2 to tile 1 and tile 8 to tile 4)
+span three rows, and the hop from tile 2 to tile 1 is the top's worst path.
 
 Pipeline and latency
 --------------------
@@ -447,19 +451,28 @@ level. No IR drop or SLVT figure exists yet.
 Clock tree
 ----------
 
-``core_clk`` enters at the south end of the spine and is balanced to the 16
-tile clock pins, taking each tile's own insertion delay from its timing model.
-The top's registers join the same tree. The tile tree and the top tree must
-keep the skew between any two tiles within about 95 ps (see Loop timing).
+``core_clk`` enters at the south end of the spine and splits at once into
+two trees, each from a buffer of its own beside the port. One feeds only the
+16 tile clock pins, so that any two tiles share most of their clock paths
+and the derates on the parts they do not share cost the loop little. The
+other feeds the top's registers and is balanced against the tiles, taking
+each tile's own insertion delay from its timing model, so that the tiles'
+registers and the top's clock within a few tens of picoseconds of each
+other. The loop allows about 95 ps between any two tiles (see Loop timing).
 ``fabric_clk`` enters on the north edge and drives only the AHB-Lite slave
 and the fabric side of the crossings.
 
 The SRAMs join the register tree after the tree is built. Their inputs need
 about 50 ps of hold at every corner (estimate from the typical-only view).
 Rather than pad about 2,200 data, address and control inputs with delay cells,
-we tap each SRAM clock pin ahead of its write registers, so that the registers
-launch after the hold window. The write paths are short, so they can give up
-that skew.
+each SRAM gets a clock buffer beside its clock pin, fed from the deepest tree
+net that arrives at least 60 ps ahead of its earliest write register, so that
+the registers launch after the hold window. The write paths are short, so
+they can give up that skew, and the read paths gain it.
+
+Measured on the routed top at the slow corner (run record 12, flat timing),
+the tiles' registers clock at 382 to 408 ps, the top's at 340 to 369 ps, and
+the SRAMs between 135 and 329 ps.
 
 Scan
 ----
