@@ -17,14 +17,13 @@ test: test-model
 test-model:
 	$(PYTHON) model/test_model.py
 
-# Whole sign-off of each level, then the project's own checks. The top has
-# no routed layout yet, so its run fails on the missing files; see the README.
+# Whole sign-off of each level, then the project's own checks
 SIGNOFF_JOBS ?= 8
 signoff: tile top
 	status=0; \
 	signoff run signoff/acs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/motueka_tsd.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) equiv check-floorplan check-scan-tile check-scan-top check-reset-x || status=1; \
+	$(MAKE) equiv check-floorplan check-scan-tile check-scan-top check-reset-x flat-timing clock-report || status=1; \
 	$(PYTHON) scripts/flow_gate.py || status=1; \
 	exit $$status
 

@@ -109,9 +109,60 @@ total in tracks. Area is the cell area, or the die for the top.
      - 
      - 317.0 x 388 um
      - 8129792
+   * - 10
+     - top
+     - global route, PM bits 3:0 tied
+     - +75.4 (placed), -49.2 (routed)
+     - -0.10
+     - +22.4
+     - 124
+     - 
+     - 317.0 x 388 um
+     - 7ad99e7
+   * - 11
+     - top
+     - detailed route, first clean
+     - -5.7 (extracted)
+     - -0.006
+     - +10.4 (FF)
+     - 131 (101 at tile pins)
+     - 0
+     - 317.0 x 388 um
+     - 4f9817a
+   * - 12a
+     - top
+     - sign-off, before the repair stage
+     - -27.3 (sign-off)
+     - -0.036
+     - +9.9 (sign-off)
+     - 131 (101 at tile pins)
+     - 0 router, 594 deck (M4.S.2)
+     - 317.0 x 388 um
+     - 4f9817a
+   * - 12b
+     - top
+     - sign-off, repair stage, M8 and M9 at 12.5 um
+     - +36.4 (extracted)
+     - 0
+     - +10.1 (FF)
+     - 123 (100 at tile pins)
+     - 0 router
+     - 317.0 x 388 um
+     - e798a84
+   * - 12
+     - tile
+     - sign-off again, GDS without time stamps
+     - +11.2
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 2,362 um2
+     - 99cef58
 
 Records: ``01_tile_trial.rst``, ``02_top_trial.rst``, ``03_shuffle_grid.rst``,
 ``04_top_route.rst``, ``05_tile_route.rst``, ``06_clean_build.rst``, ``07_top_route.rst``, ``08_tile_signoff.rst``,
-``09_tile_order.rst``. ``signoff.csv`` holds the
+``09_tile_order.rst``, ``10_pm_low_bits.rst``, ``11_top_clock_route.rst``,
+``12_top_signoff.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, which the sign-off
 command compares with its next run.
