@@ -76,9 +76,29 @@ reads +9.3 ps flat at the fast corner, as for the tile alone. Seven
 clock arrival takes in the tiles' registers, which clock about 40 ps after
 the top's; the top's own timing and sign-off pass them.
 
-Open
-----
+Whole sign-off of run 12b
+-------------------------
 
-The verdict, the IR drop and the DRC of run 12b are in the README's table
-and in ``signoff/pending``, with the sign-off lines in
-``runs/excerpts/12_motueka_tsd_signoff.txt``.
+``signoff run signoff/motueka_tsd.toml --record`` passed 26 checks, timing
+(+24.2 ps setup and +9.7 ps hold, worst over every corner and mode) and
+electrical among them, and failed three::
+
+    FAIL  ir    drop/VDD: 6.571 % (at most 2.25), 46 mV at u_tile_0 (87.576, 50.008)
+                drop/VSS: 6.0897 % (at most 2.25), 42.6 mV at u_tile_0 (87.384, 50.022)
+    FAIL  drc   rule/M4.S.2: 608 of 'Min. horizontal spacing between M4 : 40nm' at (137.64, 198.06) ...
+    FAIL  lvs   wells: 2480 n-wells reach no tap (fill every row): 220.878,360.42 um ...
+
+* IR drop fell from 8.7% and 10.2% with the denser M8 and M9. The top's own
+  cells now see at most 2.7%; the rest lies between the top's M6 straps and
+  the tiles' M5 straps, which meet only where a strap pair crosses a tile
+  every 10.8 um.
+* The DRC markers all stand at the SRAM pin edges on M4, where the GDS holds
+  the kit's SRAM abstracts as drawn pins. The router reads only the
+  technology LEF, which lacks the deck's 40 nm rule, and finished clean.
+* The n-well item is the one of run 12a, a fault of the command at a level
+  with hardened blocks.
+
+Each stands in ``signoff/pending`` with its figure. The verdict lines are in
+``runs/excerpts/12_motueka_tsd_signoff.txt``, and the figures in
+``runs/signoff.csv``. Power on the workload is 380.4 mW at TT with the 16
+tiles and the SRAMs' estimates.

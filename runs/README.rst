@@ -146,7 +146,7 @@ total in tracks. Area is the cell area, or the die for the top.
      - 0
      - +10.1 (FF)
      - 123 (100 at tile pins)
-     - 0 router
+     - 0 router, 608 deck (M4.S.2)
      - 317.0 x 388 um
      - e798a84
    * - 12
