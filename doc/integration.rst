@@ -129,9 +129,13 @@ Power
 The grid assumes a bump array with VDD and VSS bumps each on a 50 um pitch,
 fed onto the M9 straps. This pitch is an assumption of this block and must
 match the chip's bump plan. The static IR drop budget of 3% per rail (19 mV at
-0.63 V) is shared as 2.25% for the top level and 0.75% for the tile. IR drop
-has not been analysed yet. The SRAM power figures (1.5 mW for each 256x128
-and 0.4 mW for each 256x32 memory) are the specification's estimates.
+0.63 V) is shared as 2.25% for the top level and 0.75% for the tile. The
+tile meets its share (0.35%). The top does not yet: with the bumps as
+sources, the static drop reaches 6.6% on VDD and 6.1% on VSS at the tiles'
+centres (run record 12), and the grid is to be reinforced before hand-off.
+The block draws 380 mW on the workload at TT. The SRAM power figures (1.5 mW
+for each 256x128 and 0.4 mW for each 256x32 memory) are the specification's
+estimates.
 
 Test
 ----
