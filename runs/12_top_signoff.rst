@@ -92,9 +92,11 @@ electrical among them, and failed three::
   cells now see at most 2.7%; the rest lies between the top's M6 straps and
   the tiles' M5 straps, which meet only where a strap pair crosses a tile
   every 10.8 um.
-* The DRC markers all stand at the SRAM pin edges on M4, where the GDS holds
-  the kit's SRAM abstracts as drawn pins. The router reads only the
-  technology LEF, which lacks the deck's 40 nm rule, and finished clean.
+* Each DRC marker lies between an SRAM's own signal pin and its own M4
+  supply rail, which start 24 nm apart in the kit's SRAM abstract (the
+  pins at x 0 to 0.024 um, the rails from 0.048 um). The kit has no SRAM
+  layout, so the GDS holds the abstract as drawn metal. The top's wiring is
+  in none of the markers.
 * The n-well item is the one of run 12a, a fault of the command at a level
   with hardened blocks.
 
@@ -102,3 +104,16 @@ Each stands in ``signoff/pending`` with its figure. The verdict lines are in
 ``runs/excerpts/12_motueka_tsd_signoff.txt``, and the figures in
 ``runs/signoff.csv``. Power on the workload is 380.4 mW at TT with the 16
 tiles and the SRAMs' estimates.
+
+Experiment 12c, not kept
+------------------------
+
+To test the cause of the drop in the tiles, the top's M6 straps were laid
+every 5.4 um in place of 10.8 um, on a build of its own
+(``signoff run --only ir``). The drop fell to 4.88% on VDD and 4.85% on VSS,
+still over 2.25%, while the denser M6 left the shuffle fewer tracks: global
+route ended with 280 overfull edges besides the pin ones, and slow-corner
+setup fell to -24.9 ps on the flow's extraction. The layout of run 12b stays.
+The next grid needs more than M6 alone: the top's own cells already see
+2.7%.
+
