@@ -1,18 +1,4 @@
-# Clock insertion delay and skew at every clock sink: the clock pins of
-# registers, latches and macros, for the tile alone or for the flat top (tile
-# registers included). Timer commands only.
-#
-# Each sink's latency is the arrival of its active clock edge less the edge's
-# time, midway between early and late (derates included), as the port budgets
-# of /opt/signoff/sdc.tcl count it. Per clock: sinks, min, max and mean of
-# those latencies, their spread (the skew here), the earliest early and latest
-# late arrival, and by place (the top, each tile copy, macros). Then the
-# timer's own report_clock_skew and report_clock_latency.
-#
-# Run on its own (CLOCK_LEVEL tile or flat, with FLAT_CORNER, FLAT_MODE and
-# the inputs of flat_timing.tcl; CLOCK_TILE_SDC_FUNC/_SHIFT for the tile), it
-# loads the design and writes clock_LEVEL_MODE_CORNER.rpt and .kv under
-# FLAT_REPORTS. flat_timing.tcl sources it for clock_report_write alone.
+# Clock insertion delay and skew at every clock sink, tile alone or flat top
 
 # {early late} of the clock's active edge at a sink, less the edge's time; or
 # {} where the clock does not arrive

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Fail flat timing or the clock report on what sign-off would refuse.
-
-Reads the reports of scripts/flat_timing.tcl (flat_MODE_CORNER.rpt and .kv)
-or of scripts/clock_report.tcl (clock_LEVEL_MODE_CORNER.rpt and .kv). Every
-expected report must be there with every section, and every figure must
-parse. A negative slack that signoff/pending lists under its key
-(flat-motueka_tsd-ITEM) is reported as pending; any other failure, a missing
-report or an unparsed one makes the exit status 1.
-"""
+"""Fail flat timing or the clock report on what sign-off would refuse."""
 import argparse
 import os
 import re

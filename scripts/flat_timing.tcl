@@ -1,20 +1,4 @@
-# Flat timing of motueka_tsd across the hierarchy: the top netlist with every
-# u_tile_k linked to the tile's routed netlist, the tile's SPEF read onto each
-# copy with read_spef -path and the top's own SPEF, one corner and one mode a
-# session. Timer commands only; make runs it with the place-and-route tool.
-#
-# Environment:
-#   FLAT_CORNER        ss, tt or ff: picks FLAT_LIBS_<CORNER> and the SPEFs
-#   FLAT_MODE          func or shift: picks FLAT_SDC_<MODE>
-#   FLAT_LIBS_SS/_TT/_FF  kit Liberty of each corner
-#   FLAT_SRAM_LIBS     SRAM Liberty (typical only; the SDC derates them)
-#   FLAT_TILE_NETLIST, FLAT_TOP_NETLIST
-#   FLAT_TILE_SPEF, FLAT_TOP_SPEF  paths with % for the corner (ss, tt, ff)
-#   FLAT_SDC_FUNC, FLAT_SDC_SHIFT
-#   FLAT_REPORTS       folder for flat_MODE_CORNER.rpt, .kv and clock_flat_*
-#
-# With ::flat_timing_procs_only set, only the procedures are defined (the
-# clock report loads the design with them).
+# Flat timing of motueka_tsd with every tile copy on its routed netlist and SPEF
 
 proc flat_env {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
