@@ -205,11 +205,11 @@ dict for {bmu place} $bmu_area {
 # Taps. Row pieces in the channels between tiles are shorter than the tap
 # step, so the tap placer's own pieces are checked and a missing tap is added
 # at the middle of its piece.
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -tap_prefix TAP_
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+tapcell -distance $tap_distance -tapcell_master $tap_master -tap_prefix TAP_
+set tap_master_db [$db findMaster $tap_master]
 set taps_at [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $tap_master} {
+    if {[$inst getMaster] eq $tap_master_db} {
         lassign [$inst getLocation] tx ty
         dict lappend taps_at $ty $tx
     }
@@ -229,7 +229,7 @@ foreach row [$block getRows] {
     if {$has_tap} continue
     set site [[$row getSite] getWidth]
     set x [expr {[$box xMin] + (([$box xMax] - [$box xMin]) / 2 / $site) * $site}]
-    set tap [odb::dbInst_create $block $tap_master TAP_ADDED_$taps_added]
+    set tap [odb::dbInst_create $block $tap_master_db TAP_ADDED_$taps_added]
     $tap setOrient [$row getOrient]
     $tap setLocation $x [$box yMin]
     $tap setPlacementStatus LOCKED
@@ -265,7 +265,7 @@ foreach gap {2 4 6} {
 # The gaps hold no cells, so their taps go too
 set taps_removed 0
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $tap_master} continue
+    if {[$inst getMaster] ne $tap_master_db} continue
     set box [$inst getBBox]
     foreach gap_box $gap_boxes {
         lassign $gap_box x0 y0 x1 y1
@@ -282,7 +282,7 @@ puts "taps removed from the spine gaps: $taps_removed"
 # tap of their own in every such row
 set taps_at [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $tap_master} {
+    if {[$inst getMaster] eq $tap_master_db} {
         lassign [$inst getLocation] tx ty
         dict lappend taps_at $ty $tx
     }
@@ -313,7 +313,7 @@ foreach row [$block getRows] {
             }
         }
         if {$covered} continue
-        set tap [odb::dbInst_create $block $tap_master TAP_CHANNEL_$channel_taps]
+        set tap [odb::dbInst_create $block $tap_master_db TAP_CHANNEL_$channel_taps]
         $tap setOrient [$row getOrient]
         $tap setLocation $x $y
         $tap setPlacementStatus LOCKED

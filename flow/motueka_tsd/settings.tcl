@@ -20,6 +20,10 @@ set south_margin 8.0
 set macro_halo 0.5
 set tap_distance 25.0
 
+# One tap master for the whole block: the tile's, so that the n-well check
+# at the top knows the taps inside every tile copy
+set tap_master TAPCELL_ASAP7_75t_L
+
 # Routing supply used by the tile order search
 set route_target 0.75
 set pdn_share 0.10
