@@ -142,8 +142,8 @@ test or run that covers each case and what it showed. Run records are in
 Changes at closure
 ------------------
 
-The first whole sign-off of the top (run 12b) and its flat timing found the
-faults below. Each fix changed the design or how it is checked, and the
+The first whole sign-off of the top (run 12b), its flat timing and the
+release run of 1.0 (run 13b) found the faults below. Each fix changed the design or how it is checked, and the
 last column gives the run that shows it.
 
 .. list-table::
@@ -210,6 +210,19 @@ last column gives the run that shows it.
        reset.
      - Testbench runs ``ahb`` and ``resets`` assert the bound; mutant 112
        is caught
+   * - D7
+     - The top's n-well check reported 2,480 n-wells with no tap, 155 in
+       each tile copy, although all 773 taps of each copy are in the GDS.
+       The check knows a tap by its master, taken from the top's own
+       database, and the top placed the RVT tap while the tile places the
+       LVT one.
+     - High
+     - One tap master for the whole block: the top places the tile's
+       (``TAPCELL_ASAP7_75t_L``), set once in its floorplan settings. The
+       two masters share outline and supply pins, so no tap moved. The
+       floorplan check fails when the two levels' tap masters differ.
+     - The top's whole sign-off in run 14; the floorplan check, seen to
+       fail on the top as run 13b built it
 
 The reviews also worked through the state numbering and code taps, the tie
 rule, the bus map, the 13-bit modulo compare, the decision bank schedule, the

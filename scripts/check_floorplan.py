@@ -167,6 +167,10 @@ SCAN_TILE = "acs_tile"
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage_1\b")
 
 
+def tap_masters(design):
+    return {value[0] for value in design.components.values() if value[0].startswith("TAPCELL")}
+
+
 def scan_loads(design, loads, index):
     """Scan output port, SI pins and tile scan inputs among a net's loads."""
     found = []
@@ -332,6 +336,13 @@ def check_top(root, report):
                 wrong.append(name)
     report.check("floorplan-motueka_tsd-pin-sides", not wrong,
                  f"{len(placed.pins)} ports on their sides" + (f", wrong: {wrong[:4]}" if wrong else ""))
+
+    # The n-well check knows a tap by its master, taken from the top's own
+    # database, so the tiles' taps count only if the top places the same one
+    tile_taps = tap_masters(Def(os.path.join(root, "build/acs_tile/4_place.def")))
+    top_taps = tap_masters(placed)
+    report.check("floorplan-motueka_tsd-tap-master", len(tile_taps) == 1 and top_taps == tile_taps,
+                 f"top taps {sorted(top_taps)}, tile taps {sorted(tile_taps)} (one master for both)")
 
     macros = {name: value for name, value in placed.components.items()
               if value[0] in ("acs_tile", "fakeram_256x128", "fakeram7_256x32")}
