@@ -438,6 +438,20 @@ Resets of one domain
   frames use the reset values as the rule above says. The counters keep their
   values.
 
+Decision memories
+-----------------
+
+Each lane pair keeps its decisions in two ``fakeram_256x128`` banks. The word
+of step k is written at address k of the bank being written, and the banks
+swap once a frame's step 255 has been written, so a dropped frame is
+overwritten by the next frame in the same bank.
+
+A bank is read only after a frame's step 255 has been written to it, as one
+run of 256 reads on consecutive cycles from address 255 down to 0. Every word
+of a run has been written since the bank's previous run. Nothing is read
+before the first frame is complete or between frames. A core reset can stop a
+run early, and that frame is lost like the others in flight.
+
 Scan
 ----
 
