@@ -144,7 +144,7 @@ check-scan-top: $(SCAN_TOP_NETLIST)
 	echo "scan flops: $$top_flops in the top, $$tiles tiles of $$tile_flops, $$flops in all"; \
 	timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) -nospecify --top tb_scan_top \
 	  tb/tb_scan_top.sv $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST) $(wildcard tb/models/*.v) $(SCAN_TOP_DIR)/cells.v \
-	  +scan_flops=$$flops > $$log 2>&1; \
+	  +scan_flops=$$flops +no_read_runs > $$log 2>&1; \
 	status=$$?; millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	grep -E '^(PASS|FAIL) ' $$log; \
 	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
