@@ -9,13 +9,21 @@ integrated on its own. Port behaviour is specified in *Motueka-TSD
 interface*. This note collects what the chip needs to place, wire, power,
 time and test one copy.
 
-Unless a line names another run, figures of the top come from run 12b
-(commit e798a84) and figures of the tile from run 12 (commit 99cef58, the
-tile that run 12b contains), except in the sections Power, Hand-off folder
-and How far the tile's timing models hold, which give run 13. Run records
-are in ``runs/``. The tile is signed off. The top is not, because its n-well
-check fails on the tiles' own wells, a fault of the sign-off command that
-*Motueka-TSD*, section Status, explains.
+Unless a line names another run, figures come from run 14. That is ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+f519c5c and, on the same build, ``make signoff SIGNOFF_FLAGS=--release`` and
+``make model-timing`` at commit 441ba2d, which adds the testbench's memory
+read check and leaves the layout as it was. Port budgets and clock periods
+come from the constraints. Run records are in ``runs/``. Both levels are
+signed off, with SIGNOFF PASS in both runs. The flow's own gate still lists
+three global-route items, which *Motueka-TSD release 1.1*, section Known
+limits, describes.
+
+Release 1.0 left the top's n-well check open, and these notes called that a
+fault of the sign-off command. It was not. The top placed another tap master
+than the tile, so the check took none of the tiles' taps for taps
+(*Motueka-TSD design review*, row D7). Both levels now place
+``TAPCELL_ASAP7_75t_L``.
 
 Outline and placement
 ---------------------
@@ -28,7 +36,8 @@ Outline and placement
    * - Outline
      - 317.016 x 388.000 um (123,002 um2), origin at the south-west corner
    * - Rows
-     - 0.54 um inside the outline on every side
+     - 0.54 um inside the outline on the west and south sides, 0.55 um on
+       the north and 0.58 um on the east
    * - Orientation
      - R0 only. Mirrored copies have not been built or checked.
    * - Layers
@@ -39,9 +48,9 @@ Outline and placement
 
 The block uses every metal layer over its whole area, so the chip should
 route nothing across it and place nothing inside it. It needs no halo of its
-own, because its rows stop 0.54 um short of the outline and its pins touch
-the outline. Its edge pins sit on its own M4 and M5 tracks, laid by
-the kit's track pattern from the block's origin. Place each copy with its
+own, because its rows stop at least 0.54 um short of the outline and its
+pins touch the outline. Its edge pins sit on its own M4 and M5 tracks, laid
+by the kit's track pattern from the block's origin. Place each copy with its
 origin on a point of the chip's M4 and M5 track grids, so that the pins land
 on the chip's tracks.
 
@@ -67,28 +76,28 @@ below summarizes it.
    * - West
      - M4
      - ``sym_data[127:0]``, ``sym_valid``, ``sym_first`` (130)
-     - y = 98.6 to 293.9 um, with ``sym_valid`` and ``sym_first`` at the
+     - y = 98.4 to 293.9 um, with ``sym_valid`` and ``sym_first`` at the
        north end
    * - East
      - M4
      - ``lab_data[31:0]``, ``lab_valid``, ``lab_first`` (34)
-     - y = 190.5 to 215.5 um, with ``lab_valid`` and ``lab_first`` at the
+     - y = 190.7 to 216.4 um, with ``lab_valid`` and ``lab_first`` at the
        north end
    * - North
      - M5
      - ``ahb_*`` (94), ``fabric_clk``, ``fabric_rst_n``
-     - x = 16.1 to 174.3 um, ``fabric_clk`` at 158.1 um and
-       ``fabric_rst_n`` at 160.1 um
+     - x = 16.1 to 174.3 um, ``fabric_clk`` at 156.6 um and
+       ``fabric_rst_n`` at 158.8 um
    * - South
      - M5
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[16:0]``,
        ``scan_out[16:0]`` (37)
-     - x = 114.5 to 194.3 um, ``core_clk`` at 151.5 um, ``scan_en`` at
-       152.0 um and ``core_rst_n`` at 156.0 um
+     - x = 114.5 to 194.3 um, ``core_clk`` at 151.0 um, ``scan_en`` at
+       151.5 um and ``core_rst_n`` at 155.5 um
 
-For example, in run 12b the file's first line for the west edge reads
-``west 0 sym_data[60] M4 0.042 98.556``, which says that the southernmost
-west pin is bit 60 of the symbol word, on M4, centred 98.556 um above the
+For example, in run 14 the file's first line for the west edge reads
+``west 0 sym_data[81] M4 0.042 98.364``, which says that the southernmost
+west pin is bit 81 of the symbol word, on M4, centred 98.364 um above the
 origin.
 
 Clocks
@@ -103,12 +112,12 @@ Clocks
      - Scan shift
      - Drives
    * - ``core_clk``
-     - South edge, M5, x = 151.5 um
+     - South edge, M5, x = 151.0 um
      - 952 ps (1.05 GHz)
      - 5 ns
      - Datapath, the 16 tiles, the SRAMs, the counters
    * - ``fabric_clk``
-     - North edge, M5, x = 158.1 um
+     - North edge, M5, x = 156.6 um
      - 2.5 ns (400 MHz)
      - 5 ns
      - AHB-Lite slave, ``CTRL`` and the fabric side of the crossings
@@ -120,14 +129,14 @@ phase and any relative drift.
 
 The chip's clock tree delivers each clock to its pin, and the block's own
 trees take it from there. At the slow corner, the mean insertion delay to
-the port registers is 357 ps for ``core_clk`` and 158 ps for ``fabric_clk``
-(sign-off of run 12b). In the flat timing of run 12b the tiles' registers
-clock at 383 to 409 ps, the top's registers at 341 to 368 ps and the SRAM
-clock pins at 135 to 330 ps (``make clock-report``). The port budgets below
-count from the mean arrival at the port registers, so the chip's side of each
-path must count the block's insertion delay as well. The hand-off
-constraints (``build/motueka_tsd/views/motueka_tsd_func.sdc``) are written
-with the trees built and hold these references.
+the port registers is 377 ps for ``core_clk`` and 152 ps for ``fabric_clk``
+(sign-off of run 14, clocks check). In the flat timing of run 14 the tiles'
+registers clock at 402 to 416 ps, the top's registers at 344 to 409 ps and
+the SRAM clock pins at 212 to 300 ps (``make clock-report``). The port
+budgets below count from the mean arrival at the port registers, so the
+chip's side of each path must count the block's insertion delay as well.
+The hand-off constraints (``build/motueka_tsd/views/motueka_tsd_func.sdc``)
+are written with the trees built and hold these references.
 
 Resets
 ------
@@ -140,7 +149,7 @@ Resets
      - Kind
      - What it does alone
    * - ``core_rst_n``
-     - South edge, M5, x = 156.0 um
+     - South edge, M5, x = 155.5 um
      - Active low, asynchronous assertion, released through a reset
        synchronizer on each clock
      - Loses every frame in flight, clears both counters and holds
@@ -151,7 +160,7 @@ Resets
        second ``fabric_clk`` edge, and counter reads and clears get ERROR
        until then.
    * - ``fabric_rst_n``
-     - North edge, M5, x = 160.1 um
+     - North edge, M5, x = 158.8 um
      - AHB-Lite HRESETn, active low, asserted and released on a
        ``fabric_clk`` edge
      - Clears ``CTRL`` and drops a pending counter access without a
@@ -214,7 +223,7 @@ Power
 -----
 
 The block has one supply, VDD, and ground, VSS. The sign-off power analysis
-of run 13b gives 380.6 mW on the testbench's workload run at TT (0.7 V,
+of run 14 gives 380.6 mW on the testbench's workload run at TT (0.7 V,
 ``core_clk`` at 952 ps and 16 steps a cycle).
 
 .. list-table::
@@ -225,21 +234,21 @@ of run 13b gives 380.6 mW on the testbench's workload run at TT (0.7 V,
      - Source
    * - 16 ACS tiles
      - 280.9
-     - 17.56 mW a tile, from the tile's own run 13b
+     - 17.56 mW a tile, from the tile's own sign-off in run 14
    * - 18 SRAMs
      - 78.2
      - 53.4 from the kit's typical view and 24.8 from the specification's
        estimates (1.5 mW a 256x128 and 0.4 mW a 256x32 memory), which the
-       analysis adds together
+       analysis adds together (run 14)
    * - The top's own cells
      - 21.5
-     - Run 13b
+     - Run 14
    * - Total
      - 380.6
-     - Run 13b
+     - Run 14
 
-Both rails carry the same current, 380.6 mW / 0.7 V = 544 mA on VDD and 544 mA
-back on VSS.
+Both rails carry the same current in run 14, 380.6 mW / 0.7 V = 544 mA on
+VDD and 544 mA back on VSS.
 
 The grid assumes an area bump array over the die, with VDD and VSS bumps each
 on a 50 um pitch with 16 um pads. That gives 7 x 8 VDD bumps and 7 x 7 VSS
@@ -266,13 +275,13 @@ their drops add. The analysis runs at TT, 0.7 V, on the workload's power.
      - Run
    * - Top, bumps to the tiles' power pins
      - 2.5%
-     - 1.82% on VDD (12.8 mV) and 1.79% on VSS (12.5 mV), worst at the
-       tiles' mid-height
-     - 13b
+     - 1.82% on VDD (12.8 mV, in ``u_tile_7``) and 1.79% on VSS
+       (12.5 mV, in ``u_tile_15``)
+     - 14
    * - Tile, power pins to cells
      - 0.5%
-     - 0.24% on each rail (1.66 mV)
-     - 13b
+     - 0.22% on VDD (1.56 mV) and 0.24% on VSS (1.66 mV)
+     - 14
 
 The drop check joins a tile's current to each of its M5 straps at the
 strap's midpoint, so the top feeds every strap 1 um from there, and every
@@ -310,13 +319,16 @@ power figures and simulation model, and these replace the kit's views.
 The following figures rest on the kit's views, and are therefore estimates
 until the real memory is in.
 
-* The top's setup and hold at every corner (+24.2 ps and +9.7 ps at
-  sign-off) on the paths into and out of the SRAMs. The clock buffer beside
-  each SRAM clocks it at least 60 ps ahead of its write registers, to cover
-  a hold time of about 50 ps that is itself read from the typical view.
-* 78.2 mW of the 380.6 mW, and with it the IR drop.
-* The 608 DRC markers of M4 spacing in run 12b. Each lies between an SRAM's
-  own pin and its own supply rail in the kit's abstract.
+* The top's setup and hold at every corner on the paths into and out of the
+  SRAMs. The top's worst slack at sign-off in run 14 is +17.2 ps of setup
+  and +6.2 ps of hold. The clock buffer beside each SRAM clocks it at least
+  60 ps ahead of its write registers (63 to 73 ps in run 14), to cover a
+  hold time of about 50 ps that is itself read from the typical view.
+* 78.2 mW of the 380.6 mW in run 14, and with it the IR drop.
+* The DRC check, which takes each SRAM as a black box with the pins of its
+  abstract and finds no error in run 14. The deck ran on 250 of the die's
+  1,248 windows, and 189,413 markers in 16 rules that stock blocks
+  break too were not judged.
 * The connectivity check, which traces the GDS to the SRAM pins and no
   further.
 
@@ -354,7 +366,7 @@ have only an inverted output, so a chain inverts the data it shifts when it
 holds an odd number of flops. The reset synchronizers are on no chain, and
 the clock gates take ``scan_en`` so that gated flops shift. These lengths are
 those that ``make check-scan-top`` shifted through on the routed top netlist
-of run 12b, with the routed tile netlist in every tile.
+of run 14, with the routed tile netlist in every tile.
 
 Views and how to rebuild them
 -----------------------------
@@ -496,8 +508,10 @@ and gives the largest amount by which the model was optimistic at any one
 pin. Above zero the model is optimistic. Tile inputs that the top ties to a
 constant have no path on either side and are left out. These are 4,096 path
 metric inputs, which leaves 9,216 loop pins, and 4,096 ``bm_in`` pins with
-``cfg_origin`` and ``scan_en``, which leaves 4,208 pins from the top. All
-figures are from run 13 (commit 0a4b950), in picoseconds.
+``cfg_origin`` and ``scan_en``, which leaves 4,208 pins from the top.
+
+The figures below are from ``make model-timing`` on the build of run 14, in
+picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -512,94 +526,101 @@ figures are from run 13 (commit 0a4b950), in picoseconds.
    * - SS
      - Loop
      - Setup
-     - 30.7
-     - 27.1
-     - +3.6
-     - +18.3
+     - 24.9
+     - 23.1
+     - +1.8
+     - +17.9
    * - SS
      - Loop
      - Hold
-     - 98.1
-     - 98.4
-     - -0.3
-     - +0.1
+     - 99.8
+     - 100.2
+     - -0.4
+     - +0.2
    * - SS
      - Top to tile
      - Setup
-     - 206.9
-     - 207.1
-     - -0.1
+     - 213.8
+     - 244.9
+     - -31.2
      - +10.8
    * - SS
      - Top to tile
      - Hold
-     - 65.4
-     - 65.5
+     - 89.7
+     - 89.8
      - -0.1
      - +1.4
    * - SS
      - Tile to top
      - Setup
-     - 244.4
-     - 247.7
-     - -3.3
-     - -0.2
+     - 217.3
+     - 217.8
+     - -0.5
+     - -0.1
    * - SS
      - Tile to top
      - Hold
-     - 96.0
-     - 95.4
-     - +0.7
-     - +2.2
+     - 116.1
+     - 116.0
+     - +0.1
+     - +2.6
    * - FF
      - Loop
      - Setup
-     - 401.7
-     - 398.6
-     - +3.1
+     - 404.8
+     - 401.4
+     - +3.4
      - +11.6
    * - FF
      - Loop
      - Hold
-     - 39.1
-     - 39.2
+     - 43.1
+     - 43.3
      - -0.2
-     - +1.8
+     - +3.1
    * - FF
      - Top to tile
      - Setup
-     - 574.8
-     - 590.4
-     - -15.6
+     - 562.0
+     - 577.6
+     - -15.5
      - +6.1
    * - FF
      - Top to tile
      - Hold
-     - 12.8
-     - 12.8
+     - 25.6
+     - 25.6
      - 0.0
      - +1.4
    * - FF
      - Tile to top
      - Setup
-     - 493.9
-     - 494.0
-     - -0.1
-     - +3.6
+     - 469.0
+     - 468.6
+     - +0.4
+     - +4.6
    * - FF
      - Tile to top
      - Hold
-     - 54.0
-     - 53.9
-     - +0.1
-     - +1.1
+     - 57.1
+     - 57.2
+     - -0.1
+     - +1.2
 
-At the worst pin of each class the model is at most 3.6 ps optimistic, on
-the loop's setup at SS. Away from the worst it errs further. The largest
-optimism at one pin is 18.3 ps of setup, at a loop input of tile 7 with
-198 ps of flat slack, and 2.2 ps of hold, at a ``scan_out`` pin at SS.
-Anyone who times the block on the tile's models alone should therefore keep
-20 ps of setup slack and 3 ps of hold slack on every path through a tile
-pin, over and above the constraints' clock uncertainty. Run 13 keeps both,
-with 30.7 ps of loop setup and 12.8 ps of hold into the tiles on the models.
-``make model-timing`` fails when a later build needs more than these margins.
+At the worst pin of each class the model is at most 3.4 ps optimistic, on
+the loop's setup at FF. Away from the worst it errs further. The largest
+optimism at one pin is 17.9 ps of setup, at a loop input of tile 7 at SS,
+and 3.08 ps of hold, at a loop input of tile 4 at FF. Anyone who times the block on the tile's models alone should
+therefore keep 20 ps of setup slack and 4 ps of hold slack on every path
+through a tile pin, over and above the constraints' clock uncertainty.
+``make model-timing`` fails when a build needs more than these margins. On
+run 14 it failed at the 3 ps of hold that these notes gave after run 13,
+whose worst pin read 2.2 ps, and the hold margin is now 4 ps.
+
+The top's own sign-off, which times the tiles on their models with its own
+extraction, reads +17.2 ps of setup on a loop path from ``u_tile_8`` to
+``u_tile_4`` at SS, which is under the 20 ps margin. Flat timing of the same
+build reads +23.1 ps on the loop at SS, so the loop holds with the tiles'
+own netlists. A chip that times the block on the models alone should take
+the flat figure for the loop.
