@@ -189,10 +189,20 @@ total in tracks. Area is the cell area, or the die for the top.
      - 0
      - 317.0 x 388 um
      - 93f967c
+   * - 14
+     - both
+     - ``make signoff`` from a clean checkout, then ``--release``
+     - +17.2 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 12, 10 and 36 over adjusted capacity
+     - 0
+     - 317.0 x 388 um
+     - f519c5c, 441ba2d
 
 Records: ``01_tile_trial.rst``, ``02_top_trial.rst``, ``03_shuffle_grid.rst``,
 ``04_top_route.rst``, ``05_tile_route.rst``, ``06_clean_build.rst``, ``07_top_route.rst``, ``08_tile_signoff.rst``,
 ``09_tile_order.rst``, ``10_pm_low_bits.rst``, ``11_top_clock_route.rst``,
-``12_top_signoff.rst``, ``13_power_grid.rst``. ``signoff.csv`` holds the
+``12_top_signoff.rst``, ``13_power_grid.rst``, ``14_tap_master.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, which the sign-off
 command compares with its next run.
