@@ -3,6 +3,23 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 BUILD ?= build
 
+# Speed grade. 1g05 (0.952 ns) builds under $(BUILD), any other grade in a
+# folder of its own, with its own sign-off configurations (NAME_GRADE.toml).
+# The grade's period and loop shares are in constraints/grade_GRADE.sdc and
+# its layout settings in flow/LEVEL/grade_GRADE.tcl.
+GRADE ?= 1g05
+export GRADE
+ifeq ($(wildcard constraints/grade_$(GRADE).sdc),)
+$(error no speed grade $(GRADE): constraints/grade_$(GRADE).sdc is missing)
+endif
+ifeq ($(GRADE),1g05)
+GRADE_BUILD := $(BUILD)
+GRADE_SUFFIX :=
+else
+GRADE_BUILD := $(BUILD)/$(GRADE)
+GRADE_SUFFIX := _$(GRADE)
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/acs_tile/level.mk
@@ -22,19 +39,26 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: tile top
 	status=0; \
-	signoff run signoff/acs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/motueka_tsd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) equiv check-floorplan check-scan-tile check-scan-top check-reset-x flat-timing clock-report || status=1; \
-	$(PYTHON) scripts/flow_gate.py || status=1; \
+	signoff run signoff/acs_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/motueka_tsd$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) equiv check-floorplan check-scan-tile check-scan-top check-reset-x flat-timing clock-report \
+	  check-grade-limits || status=1; \
+	$(PYTHON) scripts/flow_gate.py --build $(GRADE_BUILD) --grade $(GRADE) || status=1; \
 	exit $$status
 
 # Placed design and flow settings against the floorplan and scan targets
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --root .
+	$(PYTHON) scripts/check_floorplan.py --root . --build $(GRADE_BUILD) --grade $(GRADE)
+
+# Each grade's limits are its level's locked limits with the clock lines, the
+# crossing bound and the throughput goal changed, and nothing else
+.PHONY: check-grade-limits
+check-grade-limits:
+	$(PYTHON) scripts/check_grade_limits.py signoff
 
 # Hand-off folder with copies of the built views and a manifest of their
 # sizes, hashes and commit. It builds nothing, so a missing view fails it.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(GRADE_BUILD)/handoff
 HANDOFF_TILE_VIEWS := acs_tile.gds=$(TILE_DIR)/6_final.gds acs_tile.lef=$(TILE_DIR)/views/acs_tile.lef \
   $(foreach c,ss tt ff,acs_tile_$(c).lib=$(TILE_DIR)/views/acs_tile_$(c).lib) \
   acs_tile.v=$(TILE_DIR)/views/acs_tile.v \

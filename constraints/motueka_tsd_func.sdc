@@ -1,8 +1,11 @@
 # motueka_tsd functional mode (ps, fF)
 
+# Period of the speed grade that the build selects
+source constraints/grade_$::env(GRADE).sdc
+
 # Clocks
-create_clock -name core_clk -period 952 [get_ports core_clk]
-set_clock_uncertainty -setup 28.6 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
@@ -31,9 +34,10 @@ set_output_delay {*}$core_outside -min 0 $label_outputs
 # shift, so both sides keep 90% of the period inside.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_outside -max 95.2 $core_scan_inputs
+set scan_port_max [format %.1f [expr {$core_period / 10.0}]]
+set_input_delay {*}$core_outside -max $scan_port_max $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 95.2 $core_scan_outputs
+set_output_delay {*}$core_outside -max $scan_port_max $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # AHB-Lite, half the fabric period. HRESETn is released on a fabric edge and is
@@ -55,13 +59,13 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[16]}]
 
 # Asynchronous core reset. Its only loads are the reset synchronizer's first
 # stages, so it is bounded to one core period and has no hold check.
-set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Clock domain crossings. Every path between the clocks ends in a two-flop
 # synchronizer or in data held stable by a synchronized handshake, so it is
 # bounded to one core period and has no hold check.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

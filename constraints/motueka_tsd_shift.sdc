@@ -1,5 +1,8 @@
 # motueka_tsd scan shift mode (ps, fF)
 
+# Functional period of the speed grade, which bounds the crossings
+source constraints/grade_$::env(GRADE).sdc
+
 # Clocks, both at the shift rate
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 150 [get_clocks core_clk]
@@ -36,12 +39,12 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # Asynchronous core reset, bounded as in functional mode: its only loads are
 # the reset synchronizer's first stages, which stay off the chains.
-set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Clock domain crossings. The chains never cross between the clocks, so the
 # paths left are the functional synchronizers, bounded as in functional mode.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

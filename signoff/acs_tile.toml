@@ -10,10 +10,12 @@ gds = "build/acs_tile/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/acs_tile_func.sdc"]
+vars = { GRADE = "1g05" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/acs_tile_shift.sdc"]
+vars = { GRADE = "1g05" }
 
 # Port budgets, from the path metric loop of the architecture plan (section
 # Loop timing) and the neighbours of the tile at the top

@@ -15,10 +15,12 @@ gds = "build/motueka_tsd/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/motueka_tsd_func.sdc"]
+vars = { GRADE = "1g05" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/motueka_tsd_shift.sdc"]
+vars = { GRADE = "1g05" }
 
 # HRESETn is released on a fabric edge and timed like the other AHB inputs
 [[timing.port]]

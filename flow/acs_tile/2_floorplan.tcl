@@ -80,6 +80,13 @@ set core_width [expr {($cell_area + $rows * $taps_per_row * $tap_area) / $core_u
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set tile_width [expr {$core_width + 2 * $core_margin_x}]
 set tile_width [expr {ceil($tile_width / 0.048) * 0.048}]
+
+# A grade may hold the outline of another, so that one top floorplan serves
+# both
+if {$tile_outline_width ne ""} {
+    set tile_width $tile_outline_width
+    set core_width [expr {$tile_width - 2 * $core_margin_x}]
+}
 puts [format "outline: %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2" \
     $tile_width $tile_height $core_width $core_height $cell_area]
 

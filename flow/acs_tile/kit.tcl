@@ -22,6 +22,7 @@ if {[info exists ::env(TILE_FAST_LIBS)]} {
 set_dont_use $::env(TILE_DONT_USE)
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source $::env(PNR_HOOKS)
 set tile_dir $::env(TILE_DIR)

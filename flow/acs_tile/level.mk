@@ -1,12 +1,15 @@
 # ACS tile: synthesis, floorplan, power grid, placement, clock tree, routing,
 # GDS and the views for the top
 
-TILE_DIR := $(BUILD)/acs_tile
+TILE_DIR := $(GRADE_BUILD)/acs_tile
 TILE_FLOW := flow/acs_tile
 TILE_RTL := rtl/acs_tile.v rtl/acs_unit.v rtl/clock_gate.v
 TILE_SDC := constraints/acs_tile_func.sdc
 TILE_SHIFT_SDC := constraints/acs_tile_shift.sdc
-TILE_COMMON := $(TILE_FLOW)/kit.tcl $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/level.mk $(TILE_SDC) $(PNR_HOOKS)
+include $(TILE_FLOW)/grade_$(GRADE).mk
+TILE_GRADE := constraints/grade_$(GRADE).sdc $(TILE_FLOW)/grade_$(GRADE).tcl $(TILE_FLOW)/grade_$(GRADE).mk
+TILE_COMMON := $(TILE_FLOW)/kit.tcl $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/level.mk $(TILE_SDC) $(PNR_HOOKS) \
+  $(TILE_GRADE)
 
 TILE_ENV = TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) \
   KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_SET_RC=$(KIT_SET_RC) \
@@ -39,13 +42,13 @@ tile-views: $(TILE_DIR)/views/acs_tile.lef $(TILE_DIR)/views/acs_tile_pins.txt
 TILE_SYNTH_FIGURES := latency 0
 
 $(TILE_DIR)/1_synth.hash: FORCE
-	$(call content_stamp,$@,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(TILE_SYNTH_FIGURES) keep)
+	$(call content_stamp,$@,$(TILE_RTL) $(TILE_SDC) constraints/grade_$(GRADE).sdc tools/synth.tcl,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_FIGURES) keep)
 
 $(TILE_DIR)/1_synth.v: $(TILE_DIR)/1_synth.hash $(KIT_LIBS_SS)
 	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
 	env SYNTH_TOP=acs_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
 	  SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_REGISTERS=1 SYNTH_THREADS=$(THREADS) SYNTH_FIGURES="$(TILE_SYNTH_FIGURES)" \
+	  SYNTH_DONT_USE="$(TILE_SYNTH_DONT_USE)" SYNTH_KEEP_REGISTERS=1 SYNTH_THREADS=$(THREADS) SYNTH_FIGURES="$(TILE_SYNTH_FIGURES)" \
 	  SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(TILE_DIR)/reports \
 	  $(SYNTH_RUN) tools/synth.tcl > $(TILE_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/logs/1_synth.log; exit 1; }
@@ -124,4 +127,4 @@ $(TILE_DIR)/views/acs_tile_pins.txt: $(TILE_DIR)/views/acs_tile.lef scripts/pin_
 
 # Constraints and taps on the placed tile
 tile-early: $(TILE_DIR)/4_place.odb
-	signoff run signoff/acs_tile.toml --early $(TILE_DIR)/4_place.def --out $(BUILD)/signoff/acs_tile.early
+	signoff run signoff/acs_tile$(GRADE_SUFFIX).toml --early $(TILE_DIR)/4_place.def --out $(BUILD)/signoff/acs_tile$(GRADE_SUFFIX).early

@@ -12,7 +12,6 @@ set core_margin_top 0.30
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_L
-set pm_output_buffer BUFx8_ASAP7_75t_L
 
 # Scan flops replacing the mapped flops, by drive strength
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -51,10 +50,6 @@ set setup_margin 5
 # the input paths that functional setup needs
 set shift_hold_margin 2
 set area_per_period 25
-
-# SLVT swaps on late paths stop the stage above this share, which keeps 5
-# points under the specification's 25%
-set slvt_share_limit 0.20
 
 # Routing on M2 to M5 only; M6 and up belong to the top. Tree trunks keep to
 # M4 and M5, where the clock estimate was made. M4 is the fullest layer, so

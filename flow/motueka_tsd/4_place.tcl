@@ -38,6 +38,12 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 
 source [file join [file dirname [info script]] scan.tcl]
 
+# Planned repeaters on the long hops of the shuffle, held to its layers
+if {$shuffle_repeater ne ""} {
+    plan_shuffle_repeaters
+    keep_nets_on_layers [shuffle_nets] M6-M7
+}
+
 # The longest wire left whole is what a BUFx4f drives on M6 within the 320 ps
 # slew limit. Without it repair found 7,000 long wires and cut hops into chains
 # of buffers standing in one channel, which then carried the whole hop. A share

@@ -21,6 +21,7 @@ if {[info exists ::env(TOP_FAST_LIBS)]} {
 set_dont_use $::env(TOP_DONT_USE)
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
 source [file join [file dirname [info script]] tile_order.tcl]
 source $::env(PNR_HOOKS)
 set top_dir $::env(TOP_DIR)
@@ -686,4 +687,172 @@ proc split_core_clock {} {
         $iterm disconnect
         $iterm connect $net
     }
+}
+
+# Repeaters of the shuffle, planned by hop length. Left to slew repair, 292
+# hops got chains of BUFx2 that each drove some 25 fF with 100 ps slews, and
+# the worst hop took 199 ps. A hop is taken as an L from the driving pin, along
+# its row on M6 and then along the load's column on M7. It gets one repeater
+# for each shuffle_segment of its length beyond the first, spaced evenly, each
+# moved along the L to the nearest point clear of every macro and its halo, so
+# that the repeaters of a long hop stand in the channels that it crosses
+# instead of in the one nearest its middle.
+proc macro_boxes {} {
+    set boxes {}
+    set halo [um $::macro_halo]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    return $boxes
+}
+
+# Stretches of a straight leg from a to b at a fixed cross position that no
+# macro covers, as distances along the leg. axis 0 runs in x, axis 1 in y.
+proc free_stretches {boxes axis cross a b offset} {
+    set low [expr {min($a, $b)}]
+    set high [expr {max($a, $b)}]
+    set blocked {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lassign [expr {$axis == 0 ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] c0 c1 s0 s1
+        if {$cross <= $c0 || $cross >= $c1 || $s1 <= $low || $s0 >= $high} {
+            continue
+        }
+        lappend blocked [list [expr {max($s0, $low)}] [expr {min($s1, $high)}]]
+    }
+    set free {}
+    set start $low
+    foreach span [lsort -integer -index 0 $blocked] {
+        lassign $span s0 s1
+        if {$s0 > $start} {
+            lappend free [list $start $s0]
+        }
+        set start [expr {max($start, $s1)}]
+    }
+    if {$start < $high} {
+        lappend free [list $start $high]
+    }
+    # As distances from a along the leg
+    set along {}
+    foreach span $free {
+        lassign $span s0 s1
+        if {$b >= $a} {
+            lappend along [list [expr {$offset + $s0 - $a}] [expr {$offset + $s1 - $a}]]
+        } else {
+            lappend along [list [expr {$offset + $a - $s1}] [expr {$offset + $a - $s0}]]
+        }
+    }
+    return $along
+}
+
+# Point at a distance along the L from (x0, y0) by way of (x1, y0) to (x1, y1)
+proc point_along {x0 y0 x1 y1 distance} {
+    set first [expr {abs($x1 - $x0)}]
+    if {$distance <= $first} {
+        return [list [expr {$x0 + ($x1 >= $x0 ? $distance : -$distance)}] $y0]
+    }
+    set rest [expr {$distance - $first}]
+    return [list $x1 [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]]
+}
+
+# Nearest free distance to a target, after a lower bound
+proc nearest_free {stretches target after} {
+    set best ""
+    foreach span $stretches {
+        lassign $span s0 s1
+        set s0 [expr {max($s0, $after)}]
+        if {$s0 > $s1} {
+            continue
+        }
+        set spot [expr {min(max($target, $s0), $s1)}]
+        if {$best eq "" || abs($spot - $target) < abs($best - $target)} {
+            set best $spot
+        }
+    }
+    return $best
+}
+
+proc plan_shuffle_repeaters {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::shuffle_repeater]
+    set segment [um $::shuffle_segment]
+    set boxes [macro_boxes]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set counts [dict create]
+    set added {}
+    set lengths {}
+    foreach net_name [lsort [shuffle_nets]] {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] != 1 || ![[[$driver getInst] getMaster] isBlock]} {
+            error "shuffle net $net_name is not one tile output driving one tile input"
+        }
+        set load [lindex $loads 0]
+        set x0 [[$driver getBBox] xCenter]
+        set y0 [[$driver getBBox] yCenter]
+        set x1 [[$load getBBox] xCenter]
+        set y1 [[$load getBBox] yCenter]
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend lengths $length
+        set repeaters [expr {max(0, int(ceil(double($length) / $segment)) - 1)}]
+        dict incr counts $repeaters
+        if {$repeaters == 0} {
+            continue
+        }
+
+        # Free stretches of both legs, then one repeater near each even share
+        set stretches [concat [free_stretches $boxes 0 $y0 $x0 $x1 0] \
+            [free_stretches $boxes 1 $x1 $y0 $y1 [expr {abs($x1 - $x0)}]]]
+        set spots {}
+        set after [um 5.0]
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set target [expr {$length * $index / ($repeaters + 1)}]
+            set spot [nearest_free $stretches $target $after]
+            if {$spot eq "" || $spot >= $length - [um 5.0]} {
+                break
+            }
+            lappend spots $spot
+            set after [expr {$spot + [um 5.0]}]
+        }
+
+        # The chain: driver net to the first repeater, each repeater's net to
+        # the next, the last one's to the tile input
+        $load disconnect
+        set feed $net
+        foreach spot $spots {
+            lassign [point_along $x0 $y0 $x1 $y1 $spot] x y
+            set name "shuffle_rep_[llength $added]"
+            set inst [odb::dbInst_create $block $master $name]
+            [$inst findITerm A] connect $feed
+            set feed [odb::dbNet_create $block "${name}_net"]
+            [$inst findITerm Y] connect $feed
+            $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+            $inst setPlacementStatus PLACED
+            lappend added $inst
+        }
+        $load connect $feed
+    }
+
+    set lengths [lsort -integer $lengths]
+    set dbu [$block getDefUnits]
+    puts [format "shuffle hops: %d, length median %.0f um, longest %.0f um" [llength $lengths] \
+        [expr {[lindex $lengths [expr {[llength $lengths] / 2}]] / double($dbu)}] \
+        [expr {[lindex $lengths end] / double($dbu)}]]
+    dict for {repeaters hops} [lsort -stride 2 -integer -index 0 $counts] {
+        puts "shuffle hops planned with $repeaters repeaters: $hops"
+    }
+    puts "shuffle repeaters placed: [llength $added] of $::shuffle_repeater"
+    return $added
 }

@@ -1,17 +1,18 @@
 # Top level: synthesis, floorplan, power grid, placement and global route
 
-TOP_DIR := $(BUILD)/motueka_tsd
+TOP_DIR := $(GRADE_BUILD)/motueka_tsd
 TOP_FLOW := flow/motueka_tsd
 TOP_RTL := rtl/clock_gate.v rtl/sync_2ff.v rtl/reset_sync.v rtl/sram_256x128.v rtl/sram_256x32.v \
   rtl/bmu.v rtl/survivor_bank.v rtl/traceback.v rtl/reorder.v rtl/sym_input.v rtl/ahb_regs.v \
   rtl/motueka_tsd.v
 TOP_SDC := constraints/motueka_tsd_func.sdc
 TOP_SHIFT_SDC := constraints/motueka_tsd_shift.sdc
-TOP_SDC_ALL := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/motueka_tsd_common.sdc
+TOP_SDC_ALL := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/motueka_tsd_common.sdc constraints/grade_$(GRADE).sdc
 TOP_TILE_LEF := $(TILE_DIR)/views/acs_tile.lef
 TOP_TILE_LIB := $(TILE_DIR)/views/acs_tile_ss.lib
 TOP_TILE_SCAN := $(TILE_DIR)/reports/scan_chains.rpt
-TOP_COMMON := $(TOP_FLOW)/kit.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/tile_order.tcl $(TOP_SDC_ALL) $(PNR_HOOKS)
+TOP_COMMON := $(TOP_FLOW)/kit.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/grade_$(GRADE).tcl $(TOP_FLOW)/tile_order.tcl $(TOP_SDC_ALL) \
+  $(PNR_HOOKS)
 
 # The reset synchronizers assert asynchronously, so the top keeps the
 # asynchronous reset flops that the shared list leaves out.
@@ -130,7 +131,7 @@ $(TOP_DIR)/reports/loop_estimate.rpt: $(TOP_DIR)/4_place.odb scripts/loop_estima
 
 # Constraints and taps on the placed top
 top-early: $(TOP_DIR)/4_place.odb
-	signoff run signoff/motueka_tsd.toml --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/motueka_tsd.early
+	signoff run signoff/motueka_tsd$(GRADE_SUFFIX).toml --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/motueka_tsd$(GRADE_SUFFIX).early
 
 # Final stage, views and GDS of the top
 

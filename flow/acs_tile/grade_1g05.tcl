@@ -1,0 +1,11 @@
+# ACS tile settings of speed grade 1g05 (0.952 ns)
+
+# Path metric outputs
+set pm_output_buffer BUFx8_ASAP7_75t_L
+
+# SLVT swaps on late paths stop the stage above this share, which keeps 5
+# points under the specification's 25%
+set slvt_share_limit 0.20
+
+# Outline width from the netlist at the specification's 64%
+set tile_outline_width {}

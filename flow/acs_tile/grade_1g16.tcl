@@ -1,0 +1,12 @@
+# ACS tile settings of speed grade 1g16 (0.860 ns)
+
+# Path metric outputs
+set pm_output_buffer BUFx8_ASAP7_75t_L
+
+# SLVT swaps on late paths stop the stage above this share, which keeps 5
+# points under the specification's 25%
+set slvt_share_limit 0.20
+
+# Outline of grade 1g05, so that the top's floorplan and the tile's pins
+# serve both grades
+set tile_outline_width 41.184
