@@ -5,4 +5,4 @@ set core_setup_uncertainty 25.8
 # Loop shares ahead of the receiving tile's input pin (plan, Speed grade
 # 0.860 ns)
 set loop_launch 130
-set loop_wire 160
+set loop_wire 220

@@ -22,7 +22,7 @@ vars = { GRADE = "1g16" }
 [[timing.port]]
 name = ["pm_even_in*", "pm_odd_in*"]
 modes = ["func"]
-input_ns = [0.02, 0.29]            # launch 130 ps and shuffle wire 160 ps
+input_ns = [0.02, 0.35]            # launch 130 ps and shuffle wire 220 ps
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

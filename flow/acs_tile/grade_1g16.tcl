@@ -3,9 +3,9 @@
 # Path metric outputs
 set pm_output_buffer BUFx8_ASAP7_75t_L
 
-# SLVT swaps on late paths stop the stage above this share, which keeps 5
+# SLVT swaps on late paths stop the stage above this share, which keeps 3
 # points under the specification's 25%
-set slvt_share_limit 0.20
+set slvt_share_limit 0.22
 
 # Outline of grade 1g05, so that the top's floorplan and the tile's pins
 # serve both grades

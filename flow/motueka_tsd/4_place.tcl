@@ -44,6 +44,12 @@ if {$shuffle_repeater ne ""} {
     keep_nets_on_layers [shuffle_nets] M6-M7
 }
 
+# Setup repair rebuffered planned hops with chains of INVx1 to INVx3 at 110
+# to 150 ps slews, so a grade may keep the weak cells out of repair
+if {$repair_dont_use ne ""} {
+    set_dont_use [get_lib_cells $repair_dont_use]
+}
+
 # The longest wire left whole is what a BUFx4f drives on M6 within the 320 ps
 # slew limit. Without it repair found 7,000 long wires and cut hops into chains
 # of buffers standing in one channel, which then carried the whole hop. A share

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] kit.tcl]
 load_stage 4_place
 read_sdc $::env(TOP_SDC)
 set_top_rc
+if {$repair_dont_use ne ""} {
+    set_dont_use [get_lib_cells $repair_dont_use]
+}
 set_routing_layers -signal M2-M7 -clock $clock_route_layers
 keep_nets_on_layers [shuffle_nets] M6-M7
 skip_noise_repair
@@ -27,6 +30,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -clk_nets {register_clock tile_clock fabric_clk} -no_tree_balance
 set_propagated_clock [all_clocks]
+keep_tile_clock_layers
 estimate_parasitics -placement
 hang_srams_on_tree
 

@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_top_rc
+if {$repair_dont_use ne ""} {
+    set_dont_use [get_lib_cells $repair_dont_use]
+}
 skip_noise_repair
 
 set_top_routing

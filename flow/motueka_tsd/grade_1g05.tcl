@@ -2,3 +2,9 @@
 
 # Shuffle: repeaters from slew repair alone
 set shuffle_repeater {}
+
+# Tiles' clock tree on the router's choice of layers
+set tile_clock_layers {}
+
+# Repair takes every buffer and inverter that the kit's list allows
+set repair_dont_use {}

@@ -1,6 +1,14 @@
 # motueka_tsd settings of speed grade 1g16 (0.860 ns)
 
-# Shuffle: one strong repeater for each 120 um of a hop beyond the first,
+# Shuffle: one strong repeater for each 160 um of a hop beyond the first,
 # standing in the channels that the hop crosses (plan, Speed grade 0.860 ns)
 set shuffle_repeater BUFx12f_ASAP7_75t_L
-set shuffle_segment 120.0
+set shuffle_segment 160.0
+
+# Tiles' clock tree on M6 and M7 alone, whose resistance is the lowest below
+# the supply layers
+set tile_clock_layers M6-M7
+
+# Repair ahead of routing takes no buffer or inverter weaker than x4, as the
+# repair on the extracted routes already does
+set repair_dont_use {BUFx2_* BUFx3_* INVx1_* INVx2_* INVx3_*}

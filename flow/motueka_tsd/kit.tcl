@@ -641,6 +641,16 @@ proc report_top_stage {stage} {
     puts $summary [format "total negative slack %.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
     puts $summary [format "worst hold slack %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
     puts $summary [format "total negative hold slack %.1f ps" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+    # The path metric loop alone, through the tiles' outputs
+    set loop_pins [get_pins u_tile_*/pm_*_out*]
+    report_checks -path_delay max -through $loop_pins -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} > [file join $::reports ${stage}_loop.rpt]
+    set loop_ends [find_timing_paths -path_delay max -through $loop_pins -group_path_count 1 -sort_by_slack]
+    if {[llength $loop_ends] == 0} {
+        error "no path through the tiles' path metric outputs"
+    }
+    puts $summary [format "worst loop setup slack %.1f ps" [expr {[[lindex $loop_ends 0] slack] * 1e12}]]
     close $summary
 }
 
@@ -655,6 +665,59 @@ proc set_top_routing {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     free_nets_layers [shuffle_nets]
+    keep_tile_clock_layers
+}
+
+# Nets of the tiles' clock tree, from its root buffer down to the tile pins
+proc tile_clock_nets {} {
+    set block [ord::get_db_block]
+    set root [$block findNet tile_clock]
+    if {$root eq "NULL"} {
+        error "no tile_clock net"
+    }
+    set nets [list $root]
+    set next [list $root]
+    set pins 0
+    while {[llength $next] > 0} {
+        set current $next
+        set next {}
+        foreach net $current {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    incr pins
+                    continue
+                }
+                if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+                    lappend nets [$output getNet]
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    if {$pins != 16} {
+        error "tile clock tree reaches $pins tile clock pins, not 16"
+    }
+    return [lmap net $nets {$net getName}]
+}
+
+# The tiles' clock tree on the layers of the grade. Left to the router's
+# choice of M4 to M7, whose resistance differs threefold, branches that the
+# tree builder had balanced to 5 ps came out up to 59 ps apart at the global
+# route.
+proc keep_tile_clock_layers {} {
+    if {$::tile_clock_layers ne ""} {
+        set nets [tile_clock_nets]
+        keep_nets_on_layers $nets $::tile_clock_layers
+        puts "tile clock nets on $::tile_clock_layers: [llength $nets]"
+    }
 }
 
 # Clock nets of the tiles and of the registers. The path metric loop
