@@ -30,9 +30,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -clk_nets {register_clock tile_clock fabric_clk} -no_tree_balance
 set_propagated_clock [all_clocks]
-keep_tile_clock_layers
 estimate_parasitics -placement
 hang_srams_on_tree
+keep_clock_trunk_layers
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1

@@ -3,8 +3,11 @@
 # Shuffle: repeaters from slew repair alone
 set shuffle_repeater {}
 
-# Tiles' clock tree on the router's choice of layers
-set tile_clock_layers {}
+# Clock trunks on the router's choice of layers
+set clock_trunk_layers {}
 
 # Repair takes every buffer and inverter that the kit's list allows
 set repair_dont_use {}
+
+# SRAM clock buffers straight on their tap nets
+set sram_clock_trunk {}

@@ -5,10 +5,15 @@
 set shuffle_repeater BUFx12f_ASAP7_75t_L
 set shuffle_segment 160.0
 
-# Tiles' clock tree on M6 and M7 alone, whose resistance is the lowest below
-# the supply layers
-set tile_clock_layers M6-M7
+# Clock trunks (the tiles' whole tree and the registers' tree above its
+# leaves) on M6 and M7 alone, whose resistance is the lowest below the supply
+# layers
+set clock_trunk_layers M6-M7
 
 # Repair ahead of routing takes no buffer or inverter weaker than x4, as the
 # repair on the extracted routes already does
 set repair_dont_use {BUFx2_* BUFx3_* INVx1_* INVx2_* INVx3_*}
+
+# SRAM clock buffers that share a tap net take it through a trunk buffer of
+# their own
+set sram_clock_trunk BUFx16f_ASAP7_75t_L

@@ -490,6 +490,7 @@ proc hang_srams_on_tree {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::sram_clock_buffer]
     set report [open [file join $::reports sram_clock.rpt] w]
+    set hung [dict create]
     foreach pin [sram_clock_pins] {
         set sram [$pin getInst]
         set earliest ""
@@ -533,6 +534,44 @@ proc hang_srams_on_tree {} {
         $buffer setPlacementStatus PLACED
         puts $report [format "%s clk from %s (%.1f ps), earliest write register %.1f ps" \
             [$sram getName] [$tap getName] $tap_arrival $earliest]
+        dict lappend hung [$tap getName] $buffer
+    }
+
+    # A tap that feeds several SRAM buffers gets a trunk buffer of its own
+    # beside the tap's driver, on the same input, placed amid the SRAM
+    # buffers. All 18 SRAMs chose the root's net, whose far SRAM buffers then
+    # saw 336 ps of slew, over the 320 ps limit.
+    if {$::sram_clock_trunk ne ""} {
+        set trunk_master [[ord::get_db] findMaster $::sram_clock_trunk]
+        dict for {tap_name buffers} $hung {
+            if {[llength $buffers] < 2} {
+                continue
+            }
+            set tap [$block findNet $tap_name]
+            set driver [$tap getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "SRAM clock tap $tap_name has no driver"
+            }
+            set feed [[[$driver getInst] findITerm A] getNet]
+            set trunk [odb::dbInst_create $block $trunk_master ${tap_name}_sram_trunk]
+            set net [odb::dbNet_create $block ${tap_name}_sram]
+            $net setSigType CLOCK
+            [$trunk findITerm A] connect $feed
+            [$trunk findITerm Y] connect $net
+            set xs {}
+            set ys {}
+            foreach buffer $buffers {
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect $net
+                lappend xs [[$buffer getBBox] xCenter]
+                lappend ys [[$buffer getBBox] yCenter]
+            }
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            $trunk setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+            $trunk setPlacementStatus PLACED
+            puts $report "[$trunk getName]: [llength $buffers] SRAM clock buffers, fed beside $tap_name"
+        }
     }
     close $report
 }
@@ -665,59 +704,59 @@ proc set_top_routing {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     free_nets_layers [shuffle_nets]
-    keep_tile_clock_layers
+    keep_clock_trunk_layers
 }
 
-# Nets of the tiles' clock tree, from its root buffer down to the tile pins
-proc tile_clock_nets {} {
+# Nets of a clock tree from its root net, through the tree's buffers and
+# inverters. With trunk_only, only the nets that drive no register or macro.
+proc clock_tree_nets {root_name trunk_only} {
     set block [ord::get_db_block]
-    set root [$block findNet tile_clock]
+    set root [$block findNet $root_name]
     if {$root eq "NULL"} {
-        error "no tile_clock net"
+        error "no clock net $root_name"
     }
-    set nets [list $root]
+    set nets {}
     set next [list $root]
-    set pins 0
     while {[llength $next] > 0} {
         set current $next
         set next {}
         foreach net $current {
+            set leaf 0
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                if {[$iterm getIoType] ne "INPUT"} {
                     continue
                 }
                 set inst [$iterm getInst]
-                if {[[$inst getMaster] isBlock]} {
-                    incr pins
-                    continue
-                }
-                if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV)} $master]} {
+                    set leaf 1
                     continue
                 }
                 set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL" && [$output getNet] ni $nets} {
-                    lappend nets [$output getNet]
+                if {[$output getNet] ne "NULL"} {
                     lappend next [$output getNet]
                 }
             }
+            if {!($trunk_only && $leaf)} {
+                lappend nets [$net getName]
+            }
         }
     }
-    if {$pins != 16} {
-        error "tile clock tree reaches $pins tile clock pins, not 16"
-    }
-    return [lmap net $nets {$net getName}]
+    return $nets
 }
 
-# The tiles' clock tree on the layers of the grade. Left to the router's
-# choice of M4 to M7, whose resistance differs threefold, branches that the
-# tree builder had balanced to 5 ps came out up to 59 ps apart at the global
-# route.
-proc keep_tile_clock_layers {} {
-    if {$::tile_clock_layers ne ""} {
-        set nets [tile_clock_nets]
-        keep_nets_on_layers $nets $::tile_clock_layers
-        puts "tile clock nets on $::tile_clock_layers: [llength $nets]"
+# Clock trunks on the layers of the grade: every net of the tiles' tree, and
+# the nets of the registers' tree above its leaves. Left to the router's
+# choice of M4 to M7, whose resistance differs threefold, tile branches that
+# the tree builder had balanced to 5 ps came out up to 59 ps apart at the
+# global route, and port registers up to 51 ps from their mean at sign-off.
+proc keep_clock_trunk_layers {} {
+    if {$::clock_trunk_layers eq ""} {
+        return
     }
+    set nets [concat [clock_tree_nets tile_clock 0] [clock_tree_nets register_clock 1]]
+    keep_nets_on_layers $nets $::clock_trunk_layers
+    puts "clock trunk nets on $::clock_trunk_layers: [llength $nets]"
 }
 
 # Clock nets of the tiles and of the registers. The path metric loop
