@@ -95,8 +95,13 @@ check-reset-x:
 
 # Scan shift of the routed tile netlist, four-state, with the kit's cell
 # models and no timing. SCAN_TILE_NETLIST points the check at another copy.
-SCAN_TILE_NETLIST ?= $(BUILD)/acs_tile/views/acs_tile.v
-SCAN_TILE_DIR := $(SIM_DIR)/scan_tile
+# Each speed grade checks its own netlists in a folder of its own. TILE_DIR
+# and TOP_DIR come from the level makefiles, read after this one, so the top's
+# netlist prerequisite takes a second expansion, which then holds for every
+# rule read after it.
+SCAN_SIM_DIR := $(GRADE_BUILD)/sim
+SCAN_TILE_NETLIST ?= $(TILE_DIR)/views/acs_tile.v
+SCAN_TILE_DIR := $(SCAN_SIM_DIR)/scan_tile
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: check-scan-tile
@@ -123,13 +128,14 @@ check-scan-tile:
 # Scan shift of the top netlist through all 17 chains, four-state, with the
 # routed tile netlist in every tile, the SRAM models, the kit's cell models and
 # no timing. SCAN_TOP_NETLIST points the check at another copy of the top.
-SCAN_TOP_NETLIST ?= $(BUILD)/motueka_tsd/views/motueka_tsd.v
-SCAN_TOP_TILE_NETLIST ?= $(BUILD)/acs_tile/views/acs_tile.v
-SCAN_TOP_DIR := $(SIM_DIR)/scan_top
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/views/motueka_tsd.v
+SCAN_TOP_TILE_NETLIST ?= $(TILE_DIR)/views/acs_tile.v
+SCAN_TOP_DIR := $(SCAN_SIM_DIR)/scan_top
 
 .PHONY: check-scan-top
+.SECONDEXPANSION:
 
-check-scan-top: $(SCAN_TOP_NETLIST)
+check-scan-top: $$(SCAN_TOP_NETLIST)
 	@mkdir -p $(SCAN_TOP_DIR)
 	@for netlist in $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST); do \
 	  test -f $$netlist || { echo "FAIL check-scan-top: $$netlist is missing"; exit 1; }; \
