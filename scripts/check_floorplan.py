@@ -2,9 +2,10 @@
 """Hold the placed tile and top to the floorplan and scan targets.
 
 Reads the placed DEF of each level, the LEF views it needs for sizes and the
-flow's own settings, and prints one line per check. A failing check that
-signoff/pending lists under its key (floorplan-LEVEL-CHECK) is reported as
-pending; any other failure makes the exit status 1.
+flow's own settings with the speed grade's, and prints one line per check. A
+failing check that signoff/pending lists under its key (floorplan-LEVEL-CHECK,
+LEVEL_GRADE for a grade other than 1g05) is reported as pending; any other
+failure makes the exit status 1.
 """
 import argparse
 import glob
@@ -15,6 +16,13 @@ import sys
 KIT_LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 FLIPPED_X = {"FN", "S"}
+BASE_GRADE = "1g05"
+FILL_CELLS = ("FILLER", "DECAP")
+
+
+def grade_level(level, grade):
+    """A level's name in item keys: the level itself in the base grade."""
+    return level if grade == BASE_GRADE else f"{level}_{grade}"
 
 
 class Def:
@@ -95,12 +103,20 @@ def lef_sizes(paths):
 
 
 def tcl_settings(path):
+    """Numeric settings of a flow file; an empty value, {}, reads as None."""
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set (\w+) ([-\d.]+)\s*$", line)
+        match = re.match(r"\s*set (\w+) ([-\d.]+|\{\})\s*$", line)
         if match:
-            settings[match.group(1)] = float(match.group(2))
+            settings[match.group(1)] = None if match.group(2) == "{}" else float(match.group(2))
     return settings
+
+
+def flow_settings(flow_dir, grade):
+    """The level's settings, then its grade's, which win. A grade's {} unsets."""
+    settings = tcl_settings(os.path.join(flow_dir, "settings.tcl"))
+    settings.update(tcl_settings(os.path.join(flow_dir, f"grade_{grade}.tcl")))
+    return {name: value for name, value in settings.items() if value is not None}
 
 
 def routing_top_layer(flow_dir):
@@ -157,7 +173,7 @@ def edge_of(x, y, die, tolerance=1.0):
 def cell_area(design, sizes, skip=()):
     total = 0.0
     for master, status, _, _, _ in design.components.values():
-        if master in sizes and master not in skip:
+        if master in sizes and not master.startswith(skip):
             width, height = sizes[master]
             total += width * height
     return total
@@ -260,61 +276,78 @@ def tile_chain_lengths(path):
     return lengths
 
 
-def check_tile(root, report):
+def check_tile(root, build_root, grade, report):
+    level = grade_level("acs_tile", grade)
     flow = os.path.join(root, "flow/acs_tile")
-    settings = tcl_settings(os.path.join(flow, "settings.tcl"))
-    build = os.path.join(root, "build/acs_tile")
+    settings = flow_settings(flow, grade)
+    build = os.path.join(root, build_root, "acs_tile")
     sizes = lef_sizes(glob.glob(os.path.join(KIT_LEF_DIR, "asap7sc7p5t_28_*_1x_220121a.lef")))
     floorplan = Def(os.path.join(build, "2_floorplan.def"))
     placed = Def(os.path.join(build, "4_place.def"))
 
     llx, lly, urx, ury = placed.die
     height = ury - lly
-    report.check("floorplan-acs_tile-height", abs(height - settings["tile_height"]) < 0.01,
+    report.check(f"floorplan-{level}-height", abs(height - settings["tile_height"]) < 0.01,
                  f"tile height {height:.3f} um, decision memory rows {settings['tile_height']:.3f} um")
+    if "tile_outline_width" in settings:
+        width = urx - llx
+        report.check(f"floorplan-{level}-width", abs(width - settings["tile_outline_width"]) < 0.01,
+                     f"tile width {width:.3f} um, grade {grade} outline {settings['tile_outline_width']:.3f} um")
 
+    # Cells and taps over the core, as the floorplan sized it; fill and
+    # decaps exist only after routing and are left out there
     core = (urx - llx - 2 * settings["core_margin_x"]) * \
         (ury - lly - settings["core_margin_bottom"] - settings["core_margin_top"])
     used = cell_area(floorplan, sizes)
     utilization = 100.0 * used / core
-    report.check("floorplan-acs_tile-utilization", 62.0 <= utilization <= 66.0,
+    report.check(f"floorplan-{level}-utilization", 62.0 <= utilization <= 66.0,
                  f"floorplan utilization {utilization:.1f}% (target 64%, band 62 to 66)")
-    placed_utilization = 100.0 * cell_area(placed, sizes) / core
-    print(f"        {'':40s} placed utilization {placed_utilization:.1f}%")
+    placed_utilization = 100.0 * cell_area(placed, sizes, FILL_CELLS) / core
+    print(f"        {'':40s} placed utilization {placed_utilization:.1f}% "
+          "(4_place.def: after placement, before clock tree and hold buffers)")
+    routed_path = os.path.join(build, "6_final.def")
+    if os.path.exists(routed_path):
+        routed_utilization = 100.0 * cell_area(Def(routed_path), sizes, FILL_CELLS) / core
+        print(f"        {'':40s} routed utilization {routed_utilization:.1f}% "
+              "(6_final.def: after clock tree, hold buffers and repair; without fill and decaps)")
+    else:
+        print(f"        {'':40s} routed utilization: no 6_final.def")
 
     bad_layer = [name for name, (layer, _, _) in placed.pins.items() if layer not in LAYERS[:5]]
-    report.check("floorplan-acs_tile-pin-layers", not bad_layer,
+    report.check(f"floorplan-{level}-pin-layers", not bad_layer,
                  f"{len(placed.pins)} pins on M1 to M5" + (f", not: {bad_layer[:4]}" if bad_layer else ""))
 
     band_pins = [name for name in placed.pins if name.startswith(("bm_in", "ctl_"))]
     off_band = [name for name in band_pins
                 if edge_of(placed.pins[name][1], placed.pins[name][2], placed.die) != "S"]
-    report.check("floorplan-acs_tile-band-edge", band_pins and not off_band,
+    report.check(f"floorplan-{level}-band-edge", band_pins and not off_band,
                  f"{len(band_pins)} branch metric and step pins on the band edge (south in R0)"
                  + (f", off it: {off_band[:4]}" if off_band else ""))
 
     flops = [name for name, value in placed.components.items() if value[0].startswith(("DFF", "SDF"))]
     plain = [name for name in flops if not placed.components[name][0].startswith("SDF")]
-    report.check("floorplan-acs_tile-scan-flops", flops and not plain,
+    report.check(f"floorplan-{level}-scan-flops", flops and not plain,
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops")
     chains = int(settings["scan_chains"])
     lengths = [length for length, _ in trace_chains(placed, chains)]
     complete = [length for length in lengths if length]
     balanced = complete and max(complete) - min(complete) <= 1
-    report.check("floorplan-acs_tile-scan-chains",
+    report.check(f"floorplan-{level}-scan-chains",
                  len(complete) == chains and sum(complete) == len(flops) and balanced,
                  f"chains {lengths}, {sum(complete)} of {len(flops)} flops")
 
     tops = routing_top_layer(flow)
-    report.check("floorplan-acs_tile-routing-layers", tops == {"M5"},
+    report.check(f"floorplan-{level}-routing-layers", tops == {"M5"},
                  f"signal routing up to {sorted(tops)} (the tile owns M1 to M5)")
 
 
-def check_top(root, report):
+def check_top(root, build_root, grade, report):
+    level = grade_level("motueka_tsd", grade)
     flow = os.path.join(root, "flow/motueka_tsd")
-    settings = tcl_settings(os.path.join(flow, "settings.tcl"))
-    build = os.path.join(root, "build/motueka_tsd")
-    tile_lef = os.path.join(root, "build/acs_tile/views/acs_tile.lef")
+    settings = flow_settings(flow, grade)
+    build = os.path.join(root, build_root, "motueka_tsd")
+    tile_build = os.path.join(root, build_root, "acs_tile")
+    tile_lef = os.path.join(tile_build, "views/acs_tile.lef")
     sizes = lef_sizes([tile_lef, os.path.join(KIT_LEF_DIR, "fakeram_256x128.lef"),
                        os.path.join(KIT_LEF_DIR, "fakeram7_256x32.lef")]
                       + glob.glob(os.path.join(KIT_LEF_DIR, "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -324,7 +357,7 @@ def check_top(root, report):
     width = urx - llx
     height = ury - lly
     aspect = max(width, height) / min(width, height)
-    report.check("floorplan-motueka_tsd-aspect", aspect <= 1.25,
+    report.check(f"floorplan-{level}-aspect", aspect <= 1.25,
                  f"die {width:.1f} x {height:.1f} um, aspect {aspect:.3f} (at most 1.25)")
 
     sides = [("sym_", "W"), ("lab_", "E"), ("ahb_", "N"), ("fabric_", "N"),
@@ -334,14 +367,14 @@ def check_top(root, report):
         for prefix, side in sides:
             if name.startswith(prefix) and (x is None or edge_of(x, y, placed.die) != side):
                 wrong.append(name)
-    report.check("floorplan-motueka_tsd-pin-sides", not wrong,
+    report.check(f"floorplan-{level}-pin-sides", not wrong,
                  f"{len(placed.pins)} ports on their sides" + (f", wrong: {wrong[:4]}" if wrong else ""))
 
     # The n-well check knows a tap by its master, taken from the top's own
     # database, so the tiles' taps count only if the top places the same one
-    tile_taps = tap_masters(Def(os.path.join(root, "build/acs_tile/4_place.def")))
+    tile_taps = tap_masters(Def(os.path.join(tile_build, "4_place.def")))
     top_taps = tap_masters(placed)
-    report.check("floorplan-motueka_tsd-tap-master", len(tile_taps) == 1 and top_taps == tile_taps,
+    report.check(f"floorplan-{level}-tap-master", len(tile_taps) == 1 and top_taps == tile_taps,
                  f"top taps {sorted(top_taps)}, tile taps {sorted(tile_taps)} (one master for both)")
 
     macros = {name: value for name, value in placed.components.items()
@@ -349,7 +382,7 @@ def check_top(root, report):
     counts = {master: sum(1 for value in macros.values() if value[0] == master)
               for master in ("acs_tile", "fakeram_256x128", "fakeram7_256x32")}
     unfixed = [name for name, value in macros.items() if value[1] != "FIXED"]
-    report.check("floorplan-motueka_tsd-macros",
+    report.check(f"floorplan-{level}-macros",
                  counts == {"acs_tile": 16, "fakeram_256x128": 16, "fakeram7_256x32": 2} and not unfixed,
                  f"macros {counts}, all fixed" if not unfixed else f"not fixed: {unfixed[:4]}")
 
@@ -361,7 +394,7 @@ def check_top(root, report):
         boxes[name] = (x, y, x + w, y + h, master, orient)
 
     bad_orient = [name for name, box in boxes.items() if box[5] not in ("N", "FN", "S", "FS")]
-    report.check("floorplan-motueka_tsd-orientation", not bad_orient,
+    report.check(f"floorplan-{level}-orientation", not bad_orient,
                  "tiles and memories unrotated, mirrored where placed so"
                  + (f", rotated: {bad_orient[:4]}" if bad_orient else ""))
 
@@ -384,7 +417,7 @@ def check_top(root, report):
     band = settings.get("band_height", 12.0)
     plain_ok = all(gap <= 10.0 + 1e-6 for gap in gaps_x) and len(gaps_y) == 3 \
         and gaps_y[1] <= 10.0 + 1e-6 and all(gap <= band + 0.5 for gap in (gaps_y[0], gaps_y[2]))
-    report.check("floorplan-motueka_tsd-channels", plain_ok and len(columns) == 4 and len(rows) == 4,
+    report.check(f"floorplan-{level}-channels", plain_ok and len(columns) == 4 and len(rows) == 4,
                  "column channels " + ", ".join(f"{gap:.2f}" for gap in gaps_x)
                  + " um; row gaps " + ", ".join(f"{gap:.2f}" for gap in gaps_y)
                  + f" um (plain channels at most 10, bands about {band:.0f})")
@@ -400,7 +433,7 @@ def check_top(root, report):
                         or (not pins_west and other[0] >= edge and other[0] - edge < 4.0))]
         if blocked:
             facing_away.append(box)
-    report.check("floorplan-motueka_tsd-memory-pins", len(memories) == 16 and not facing_away,
+    report.check(f"floorplan-{level}-memory-pins", len(memories) == 16 and not facing_away,
                  f"{len(memories) - len(facing_away)} of {len(memories)} decision memories face a logic channel")
 
     halo = settings.get("macro_halo", 0.5)
@@ -412,15 +445,15 @@ def check_top(root, report):
                 if x < box[2] + halo and box[0] - halo < x + w and y < box[3] + halo and box[1] - halo < y + h:
                     overlaps += 1
                     break
-    report.check("floorplan-motueka_tsd-keepouts", overlaps == 0,
+    report.check(f"floorplan-{level}-keepouts", overlaps == 0,
                  f"{overlaps} standard cells inside a macro or its {halo} um halo")
 
     flops = [name for name, value in placed.components.items() if value[0].startswith(("DFF", "SDF"))]
     plain = [name for name in flops
              if not placed.components[name][0].startswith(("SDF", "DFFASRHQN"))]
-    report.check("floorplan-motueka_tsd-scan-flops", flops and not plain,
+    report.check(f"floorplan-{level}-scan-flops", flops and not plain,
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops or reset synchronizers")
-    tile_lengths = tile_chain_lengths(os.path.join(root, "build/acs_tile/reports/scan_chains.rpt"))
+    tile_lengths = tile_chain_lengths(os.path.join(tile_build, "reports/scan_chains.rpt"))
     chains = trace_chains(placed, 17, tile_lengths)
     lengths = [length for length, _ in chains]
     complete = [length for length in lengths if length]
@@ -431,7 +464,7 @@ def check_top(root, report):
     core = [length for length in lengths[:16] if length]
     balanced = len(core) == 16 and max(core) - min(core) <= 1
     sync_ends = [last for _, last in chains if last and SYNC_FIRST_STAGE.search(last)]
-    report.check("floorplan-motueka_tsd-scan-chains",
+    report.check(f"floorplan-{level}-scan-chains",
                  len(complete) == 17 and sum(complete) == expected and balanced and not sync_ends,
                  f"{len(complete)} of 17 chains traced from scan_in to scan_out, {sum(complete)} of {expected} "
                  + (f"flops, core chains {min(core)} to {max(core)}" if core else "flops, no core chain")
@@ -439,9 +472,9 @@ def check_top(root, report):
     print(f"        {'':40s} chains {lengths}")
 
     tops = routing_top_layer(flow)
-    report.check("floorplan-motueka_tsd-routing-layers", tops == {"M7"},
+    report.check(f"floorplan-{level}-routing-layers", tops == {"M7"},
                  f"signal routing up to {sorted(tops)} (the top owns M1 to M7)")
-    report.check("floorplan-motueka_tsd-power-layers", {"M8", "M9"} <= placed.special_layers,
+    report.check(f"floorplan-{level}-power-layers", {"M8", "M9"} <= placed.special_layers,
                  f"supply straps on {sorted(placed.special_layers)}")
     clear = {}
     for line in open(os.path.join(build, "reports/pins_under_supply.rpt")):
@@ -450,7 +483,7 @@ def check_top(root, report):
             clear[words[0]] = int(words[1])
     if "tile_grid_pins" not in clear or "pins_under_supply" not in clear:
         raise ValueError("pins_under_supply.rpt has no pin counts")
-    report.check("floorplan-motueka_tsd-pins-clear",
+    report.check(f"floorplan-{level}-pins-clear",
                  clear["tile_grid_pins"] == 16 * 1664 and clear["pins_under_supply"] == 0,
                  f"{clear['pins_under_supply']} of {clear['tile_grid_pins']} tile grid pins under the top's "
                  "supply metal on M5 to M7")
@@ -476,7 +509,7 @@ def check_top(root, report):
         expected = (0 if north else 2) + (1 if east else 0)
         if quadrant_of[tile] != expected:
             misplaced.append(tile)
-    report.check("floorplan-motueka_tsd-bmu-quadrants", not misplaced,
+    report.check(f"floorplan-{level}-bmu-quadrants", not misplaced,
                  "every tile is fed by the BMU of its band and half"
                  + (f", not: {misplaced}" if misplaced else ""))
 
@@ -484,6 +517,8 @@ def check_top(root, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--root", default=".")
+    parser.add_argument("--build", default="build", help="the grade's build folder, under the root")
+    parser.add_argument("--grade", default=BASE_GRADE)
     parser.add_argument("--level", choices=["acs_tile", "motueka_tsd", "all"], default="all")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -491,9 +526,9 @@ def main():
     report = Report(pending_keys(os.path.join(args.root, args.pending)))
     try:
         if args.level in ("acs_tile", "all"):
-            check_tile(args.root, report)
+            check_tile(args.root, args.build, args.grade, report)
         if args.level in ("motueka_tsd", "all"):
-            check_top(args.root, report)
+            check_top(args.root, args.build, args.grade, report)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL    the checks could not run: {error}")
         return 1

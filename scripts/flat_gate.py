@@ -65,7 +65,7 @@ def sections(path):
     return found
 
 
-def check_flat_run(reports, mode, corner, report):
+def check_flat_run(reports, mode, corner, level, report):
     tag = f"{mode}_{corner}"
     kv_path = os.path.join(reports, f"flat_{tag}.kv")
     rpt_path = os.path.join(reports, f"flat_{tag}.rpt")
@@ -101,7 +101,7 @@ def check_flat_run(reports, mode, corner, report):
         if clock not in references:
             raise ValueError(f"{rpt_path}: no port budget reference for {clock}")
         latency, pin = references[clock]
-        report.check("flat-motueka_tsd-reference", not re.match(r"^u_tile_\d+/", pin),
+        report.check(f"flat-{level}-reference", not re.match(r"^u_tile_\d+/", pin),
                      f"{mode} {corner}: {clock} budgets from {pin}, {latency:.1f} ps")
 
     # Each slack in the key/value line must also be the summary's figure
@@ -122,9 +122,9 @@ def check_flat_run(reports, mode, corner, report):
             section = "loop_" + item.split("_")[1]
             if NO_LOOP not in found[section]:
                 raise ValueError(f"{rpt_path}: {item} is none but section {section} shows a path")
-            print(f"NOTE    flat-motueka_tsd-{key:27s} {mode} {corner}: no loop path in this mode")
+            print(f"NOTE    {f'flat-{level}-{key}':44s} {mode} {corner}: no loop path in this mode")
             continue
-        report.check(f"flat-motueka_tsd-{key}", value >= 0.0, f"{mode} {corner}: {label} {value:+.1f} ps")
+        report.check(f"flat-{level}-{key}", value >= 0.0, f"{mode} {corner}: {label} {value:+.1f} ps")
     for item in COUNTS:
         number(fields, item, kv_path)
     clocks = check_clock_files(reports, f"clock_flat_{tag}")
@@ -170,6 +170,8 @@ def main():
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--clock-levels", default="",
                         help="check the clock report of these levels (tile, flat) in place of flat timing")
+    parser.add_argument("--level", default="motueka_tsd",
+                        help="level in the keys, flat-LEVEL-ITEM; LEVEL_GRADE for a grade other than 1g05")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -186,7 +188,7 @@ def main():
                                          f"{fig['min_ps']:.1f} to {fig['max_ps']:.1f} ps "
                                          f"(mean {fig['mean_ps']:.1f}), skew {fig['skew_ps']:.1f} ps")
                 else:
-                    check_flat_run(args.reports, mode, corner, report)
+                    check_flat_run(args.reports, mode, corner, args.level, report)
             except (OSError, ValueError) as error:
                 unread += 1
                 print(f"FAIL    {mode} {corner}: the report could not be read: {error}")

@@ -3,8 +3,8 @@
 
 Reads the flow's own summary reports: slack at the slow and fast corners,
 router violations and the final checks. Global-route overflow stops the flow
-itself. A miss that signoff/pending lists under its key (flow-LEVEL-ITEM) is
-reported as pending.
+itself. A miss that signoff/pending lists under its key (flow-LEVEL-ITEM,
+LEVEL_GRADE for a grade other than 1g05) is reported as pending.
 """
 import argparse
 import os
@@ -12,8 +12,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import Report, pending_keys  # noqa: E402
+from check_floorplan import BASE_GRADE, Report, grade_level, pending_keys  # noqa: E402
 from vt_share import CELL, NOT_COUNTED, def_masters  # noqa: E402
+
+SLVT_LIMIT = 25.0
+STAGES = {"4_place": "placed", "6_final": "routed"}
 
 
 def slvt_share(path):
@@ -22,6 +25,13 @@ def slvt_share(path):
     if not masters:
         raise ValueError(f"{path}: no kit cells")
     return 100.0 * sum(1 for master in masters if master.endswith("_SL")) / len(masters)
+
+
+def check_slvt(report, key, path):
+    """SLVT share of one stage's DEF, named by the stage that wrote it."""
+    stage = STAGES[os.path.splitext(os.path.basename(path))[0]]
+    share = slvt_share(path)
+    report.check(key, share <= SLVT_LIMIT, f"SLVT {share:.2f}% of cells, {stage} (at most {SLVT_LIMIT:.0f}%)")
 
 
 def key_values(path):
@@ -49,61 +59,64 @@ def router_violations(path):
     return len(re.findall(r"^\s*violation type", text, re.M | re.I))
 
 
-def check_tile(root, report):
-    reports = os.path.join(root, "build/acs_tile/reports")
+def check_tile(root, build_root, grade, report):
+    level = grade_level("acs_tile", grade)
+    build = os.path.join(root, build_root, "acs_tile")
+    reports = os.path.join(build, "reports")
     summary = key_values(os.path.join(reports, "final_summary.rpt"))
     for item in ("setup_wns_slow_ps", "setup_wns_fast_ps", "hold_wns_slow_ps", "hold_wns_fast_ps"):
         if item not in summary:
             raise ValueError(f"final_summary.rpt has no {item}")
         name = item.replace("_wns_", "-").replace("_ps", "")
-        report.check(f"flow-acs_tile-{name}", summary[item] >= 0.0,
+        report.check(f"flow-{level}-{name}", summary[item] >= 0.0,
                      f"{item} {summary[item]:+.1f} ps on the routed tile")
-    share = slvt_share(os.path.join(root, "build/acs_tile/6_final.def"))
-    report.check("flow-acs_tile-slvt", share <= 25.0, f"SLVT {share:.2f}% of cells, routed (at most 25%)")
+    check_slvt(report, f"flow-{level}-slvt", os.path.join(build, "6_final.def"))
     violations = router_violations(os.path.join(reports, "route_drc.rpt"))
-    report.check("flow-acs_tile-router-violations", violations == 0,
+    report.check(f"flow-{level}-router-violations", violations == 0,
                  f"{violations} router violations after detailed routing")
 
 
-def check_top(root, report):
-    reports = os.path.join(root, "build/motueka_tsd/reports")
+def check_top(root, build_root, grade, report):
+    level = grade_level("motueka_tsd", grade)
+    build = os.path.join(root, build_root, "motueka_tsd")
+    reports = os.path.join(build, "reports")
     placed = os.path.join(reports, "place_summary.rpt")
     setup = slack_line(placed, "setup")
     hold = slack_line(placed, "hold")
-    report.check("flow-motueka_tsd-place-setup", setup >= 0.0, f"placed setup {setup:+.1f} ps")
-    report.check("flow-motueka_tsd-place-hold", hold >= 0.0, f"placed hold {hold:+.1f} ps (ideal clocks)")
-    share = slvt_share(os.path.join(root, "build/motueka_tsd/4_place.def"))
-    report.check("flow-motueka_tsd-slvt", share <= 25.0, f"SLVT {share:.2f}% of cells, placed (at most 25%)")
+    report.check(f"flow-{level}-place-setup", setup >= 0.0, f"placed setup {setup:+.1f} ps")
+    report.check(f"flow-{level}-place-hold", hold >= 0.0, f"placed hold {hold:+.1f} ps (ideal clocks)")
+    check_slvt(report, f"flow-{level}-slvt", os.path.join(build, "4_place.def"))
     for stage in ("grt_repair", "route_grt", "eco_grt"):
         overflow = key_values(os.path.join(reports, f"{stage}_congestion_summary.rpt"))
         if "overfull_edges" not in overflow or "pin_access_edges" not in overflow:
             raise ValueError(f"{stage}_congestion_summary.rpt has no edge counts")
-        report.check(f"flow-motueka_tsd-overflow-{stage.replace('_', '-')}", overflow["overfull_edges"] == 0,
+        report.check(f"flow-{level}-overflow-{stage.replace('_', '-')}", overflow["overfull_edges"] == 0,
                      f"{int(overflow['overfull_edges'])} overfull gcell edges, "
                      f"{int(overflow['pin_access_edges'])} of them at tile pins with no capacity ({stage})")
     for corner, name in (("ss", "slow"), ("ff", "fast")):
         summary = os.path.join(reports, f"final_{corner}_summary.rpt")
         for kind in ("setup", "hold"):
             slack = slack_line(summary, kind)
-            report.check(f"flow-motueka_tsd-{kind}-{corner}", slack >= 0.0,
+            report.check(f"flow-{level}-{kind}-{corner}", slack >= 0.0,
                          f"{kind} {slack:+.1f} ps at the {name} corner, extracted")
-    share = slvt_share(os.path.join(root, "build/motueka_tsd/6_final.def"))
-    report.check("flow-motueka_tsd-slvt-routed", share <= 25.0, f"SLVT {share:.2f}% of cells, routed (at most 25%)")
+    check_slvt(report, f"flow-{level}-slvt-routed", os.path.join(build, "6_final.def"))
     for stage, name in (("route", "router-violations"), ("eco_route", "eco-router-violations")):
         violations = router_violations(os.path.join(reports, f"{stage}_drc.rpt"))
-        report.check(f"flow-motueka_tsd-{name}", violations == 0,
+        report.check(f"flow-{level}-{name}", violations == 0,
                      f"{violations} router violations after detailed routing ({stage})")
     checks = key_values(os.path.join(reports, "final_checks.rpt"))
     for item in ("routing_markers", "antenna_violations", "wiring_faults"):
         if item not in checks:
             raise ValueError(f"final_checks.rpt has no {item}")
-        report.check(f"flow-motueka_tsd-{item.replace('_', '-')}", checks[item] == 0,
+        report.check(f"flow-{level}-{item.replace('_', '-')}", checks[item] == 0,
                      f"{int(checks[item])} {item.replace('_', ' ')} in the final checks")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--root", default=".")
+    parser.add_argument("--build", default="build", help="the grade's build folder, under the root")
+    parser.add_argument("--grade", default=BASE_GRADE)
     parser.add_argument("--level", choices=["acs_tile", "motueka_tsd", "all"], default="all")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -111,9 +124,9 @@ def main():
     report = Report(pending_keys(os.path.join(args.root, args.pending)))
     try:
         if args.level in ("acs_tile", "all"):
-            check_tile(args.root, report)
+            check_tile(args.root, args.build, args.grade, report)
         if args.level in ("motueka_tsd", "all"):
-            check_top(args.root, report)
+            check_top(args.root, args.build, args.grade, report)
     except (OSError, ValueError) as error:
         print(f"FAIL    the flow reports could not be read: {error}")
         return 1

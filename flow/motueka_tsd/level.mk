@@ -208,7 +208,8 @@ $(TOP_DIR)/reports/gds_check.rpt: $(TOP_DIR)/6_final.gds scripts/check_gds.py sc
 # tile's SPEF on every copy (read_spef -path) and the top's own SPEF, one
 # corner and mode a session (scripts/flat_timing.tcl), then the gate
 # (scripts/flat_gate.py): a missing input, a missing or unparsed report, or a
-# negative slack that signoff/pending does not list (flat-motueka_tsd-ITEM)
+# negative slack that signoff/pending does not list (flat-motueka_tsd-ITEM, or
+# flat-motueka_tsd_GRADE-ITEM for a grade other than 1g05)
 # fails. The top's views come from its routed build; a % in a SPEF or Liberty
 # path stands for the corner (ss, tt, ff).
 #
@@ -260,7 +261,7 @@ flat-timing: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
 	done; done
 	cat $(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(FLAT_DIR)/flat_$(m)_$(c).kv)) > $(FLAT_DIR)/flat_summary.kv
 	$(PYTHON) scripts/flat_gate.py --reports $(FLAT_DIR) --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" \
-	  --pending $(FLAT_PENDING)
+	  --pending $(FLAT_PENDING) --level motueka_tsd$(GRADE_SUFFIX)
 
 # Clock insertion delay and skew of the tile alone and of the flat top
 clock-report: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
