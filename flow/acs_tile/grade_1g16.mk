@@ -1,4 +1,6 @@
-# ACS tile, speed grade 1g16. At 0.860 ns synthesis took 37% of the cells to
-# SLVT, and placement sizes most of them back, so it maps to LVT and RVT alone
-# and the layout flow puts SLVT where the paths need it.
-TILE_SYNTH_DONT_USE := $(SYNTH_DONT_USE) *_ASAP7_75t_SL
+# ACS tile, speed grade 1g16. The tile is synthesized exactly as in grade
+# 1g05, to the 952 ps constraints, and the layout flow closes 860 ps by sizing
+# and SLVT. Synthesized to 860 ps, the netlist grew to 2,320 um2 (72% of the
+# kept outline against 64%) without SLVT, or took 41% of its cells to SLVT.
+TILE_SYNTH_GRADE := 1g05
+TILE_SYNTH_DONT_USE := $(SYNTH_DONT_USE)

@@ -3,9 +3,10 @@
 # Path metric outputs
 set pm_output_buffer BUFx8_ASAP7_75t_L
 
-# SLVT swaps on late paths stop the stage above this share, which keeps 3
-# points under the specification's 25%
-set slvt_share_limit 0.22
+# SLVT swaps on late paths stop the stage above this share, one point under
+# the specification's 25%. The netlist of grade 1g05 needed 22.2% after the
+# clock tree.
+set slvt_share_limit 0.24
 
 # Outline of grade 1g05, so that the top's floorplan and the tile's pins
 # serve both grades

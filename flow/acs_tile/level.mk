@@ -42,11 +42,11 @@ tile-views: $(TILE_DIR)/views/acs_tile.lef $(TILE_DIR)/views/acs_tile_pins.txt
 TILE_SYNTH_FIGURES := latency 0
 
 $(TILE_DIR)/1_synth.hash: FORCE
-	$(call content_stamp,$@,$(TILE_RTL) $(TILE_SDC) constraints/grade_$(GRADE).sdc tools/synth.tcl,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_FIGURES) keep)
+	$(call content_stamp,$@,$(TILE_RTL) $(TILE_SDC) constraints/grade_$(TILE_SYNTH_GRADE).sdc tools/synth.tcl,$(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_FIGURES) keep)
 
 $(TILE_DIR)/1_synth.v: $(TILE_DIR)/1_synth.hash $(KIT_LIBS_SS)
 	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
-	env SYNTH_TOP=acs_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
+	env GRADE=$(TILE_SYNTH_GRADE) SYNTH_TOP=acs_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
 	  SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" \
 	  SYNTH_DONT_USE="$(TILE_SYNTH_DONT_USE)" SYNTH_KEEP_REGISTERS=1 SYNTH_THREADS=$(THREADS) SYNTH_FIGURES="$(TILE_SYNTH_FIGURES)" \
 	  SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(TILE_DIR)/reports \
@@ -128,3 +128,10 @@ $(TILE_DIR)/views/acs_tile_pins.txt: $(TILE_DIR)/views/acs_tile.lef scripts/pin_
 # Constraints and taps on the placed tile
 tile-early: $(TILE_DIR)/4_place.odb
 	signoff run signoff/acs_tile$(GRADE_SUFFIX).toml --early $(TILE_DIR)/4_place.def --out $(BUILD)/signoff/acs_tile$(GRADE_SUFFIX).early
+
+# Leakage of the routed tile at the slow corner
+.PHONY: tile-leakage
+tile-leakage: $(TILE_DIR)/6_final.odb
+	env $(TILE_ENV) $(PNR_RUN) -log $(TILE_DIR)/logs/leakage_ss.log scripts/tile_leakage.tcl > /dev/null \
+	  || { tail -20 $(TILE_DIR)/logs/leakage_ss.log; exit 1; }
+	grep '^tile leakage' $(TILE_DIR)/logs/leakage_ss.log
