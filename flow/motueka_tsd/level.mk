@@ -280,11 +280,10 @@ clock-report: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
 # pin in func mode twice, on the top alone with the tile's Liberty and flat,
 # with the same port budget reference, and the comparison fails where the
 # model is more optimistic at a pin than the margin. The margins are the
-# ones the integration notes give; run 14 read 3.08 ps of hold at one pin.
+# ones the integration notes give for each grade (flow/motueka_tsd/grade_*.mk).
 MODEL_DIR := $(TOP_DIR)/reports/model
 MODEL_CORNERS ?= ss ff
-MODEL_MARGIN_SETUP ?= 20
-MODEL_MARGIN_HOLD ?= 4
+include $(TOP_FLOW)/grade_$(GRADE).mk
 
 .PHONY: model-timing
 model-timing: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
