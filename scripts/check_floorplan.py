@@ -209,7 +209,7 @@ def through_buffers(design, net, index, loads_of, net_of_pin, depth=16):
             for component, pin in loads_of.get(current, []):
                 if pin != "A" or component == "PIN":
                     continue
-                if not re.match(r"(BUF|HB|INV)", design.components.get(component, ("",))[0]):
+                if not re.match(r"(BUF|HB|INV|CKINV)", design.components.get(component, ("",))[0]):
                     continue
                 output = net_of_pin.get((component, "Y"))
                 if output is None:
