@@ -223,6 +223,63 @@ last column gives the run that shows it.
        floorplan check fails when the two levels' tap masters differ.
      - The top's whole sign-off in run 14; the floorplan check, seen to
        fail on the top as run 13b built it
+   * - D8
+     - Grade 1g16: left to repair, the shuffle's long hops got slew buffers
+       (BUFx2 and BUFx4) that drove 25 to 44 fF at 110 to 150 ps slews, and a
+       one-row hop took 234 ps of wire and a 92 ps input buffer; the flat
+       loop missed 860 ps by 40.7 ps.
+     - High
+     - Repeaters planned by hop length (one BUFx12f for each 160 um beyond
+       the first, in the channels the hop crosses), and repair barred from
+       buffers and inverters under x4, which had rebuilt the planned hops
+       as chains of INVx1 to INVx3.
+     - Run record 15, runs 15a to 15e; flat loop +48.5 ps at SS in run 15
+   * - D9
+     - Grade 1g16: the tiles' clock branches, balanced to 5 ps by the tree
+       builder, came out up to 59 ps apart at the global route, because the
+       router mixed M4 with M7, whose resistance differs threefold.
+     - Medium
+     - The tiles' tree and the registers' tree above its leaves are held to
+       M6 and M7 from the clock tree stage on.
+     - Run record 15, runs 15d to 15f; tile clock pins within 4 ps in the
+       flat clock report
+   * - D10
+     - Grade 1g16: all 18 SRAM clock buffers hung on the root's net of the
+       register tree, whose far SRAM buffers then saw 336 ps of slew against
+       320 ps, and the loaded root spread the port registers up to 51 ps from
+       their mean against 43 ps (5% of 860 ps).
+     - High
+     - SRAM clock buffers that share a tap net take it through a trunk buffer
+       of their own, beside the tap's driver.
+     - Run record 15, runs 15e to 15g; electrical and clocks checks of the
+       grade's top sign-off
+   * - D11
+     - Grade 1g16: the tile's netlist synthesized to 860 ps took 41% of its
+       cells to SLVT, or without SLVT 2,320 um2, 72% of the outline that both
+       grades share against the specification's 64%.
+     - Medium
+     - The grade's tile is synthesized as grade 1g05's, to 952 ps, so both
+       grades share one netlist at 63.5%, and its layout closes 860 ps by
+       sizing and SLVT (15.6% routed).
+     - Run record 15, run 15h; the floorplan check of grade 1g16
+   * - D12
+     - The locked testbench's ``resets`` run counts 9 orphan steps, a figure
+       that holds only for core periods above about 0.93 ns: at 860 ps its
+       four frames end before the fabric sequence beside them, and the held
+       last step counts 55 times more. The design's counters agree with the
+       bench's own model.
+     - Medium
+     - None in the design. The bench is locked, so the run stays listed in
+       ``signoff/pending`` for grade 1g16 with bench, gate-level, coverage
+       and mutant items; grade 1g05 runs it and passes.
+     - Grade 1g16's top sign-off in run 15
+   * - D13
+     - Grade 1g16: the tile's timing model is up to 6.07 ps optimistic in
+       hold at a branch metric input at SS, against the 4 ps margin given for
+       grade 1g05.
+     - Low
+     - The integration notes give 7 ps of hold margin for grade 1g16.
+     - ``make model-timing GRADE=1g16`` in run 15
 
 The reviews also worked through the state numbering and code taps, the tie
 rule, the bus map, the 13-bit modulo compare, the decision bank schedule, the

@@ -624,3 +624,112 @@ extraction, reads +17.2 ps of setup on a loop path from ``u_tile_8`` to
 build reads +23.1 ps on the loop at SS, so the loop holds with the tiles'
 own netlists. A chip that times the block on the models alone should take
 the flat figure for the loop.
+
+Speed grade 1g16
+----------------
+
+Grade 1g16 runs ``core_clk`` at 860 ps (1.163 GHz), so seven copies serve
+130.2 GBd. It is built with ``GRADE=1g16`` into ``build/1g16``, and its
+hand-off folder, ``build/1g16/handoff``, holds the same 18 views with a
+manifest of its own. Everything above holds for it except what this section
+gives. Figures are from run 15, ``make signoff GRADE=1g16 THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 2686b78, and the
+project's own checks on that build.
+
+The grade's top is not signed off. Its sign-off passed every physical,
+timing, electrical, power and equivalence check, and failed only the locked
+testbench's ``resets`` run, whose fixed orphan count holds for core periods
+over about 0.93 ns (*Motueka-TSD design review*, row D12), with the
+gate-level, coverage and mutant checks that need that run.
+
+Outline, pins and power grid are those of grade 1g05, so one floorplan of a
+chip serves both grades. The tile's netlist is grade 1g05's too; its layout
+differs, with 15.6% of its cells in SLVT.
+
+Clocks. ``fabric_clk`` and scan shift are unchanged. The tile alone has an
+insertion delay of 163.1 to 172.4 ps at SS (skew 9.3 ps) and 100.0 to
+107.3 ps at FF. Flat, the tiles' registers clock at 424 to 437 ps at SS, the
+top's at 348 to 377 ps and the SRAMs at 270 to 293 ps. Port registers lie
+within 13.3 ps of their mean at every corner, against 43 ps (5% of 860 ps).
+The tiles' clock tree and the registers' trunks are routed on M6 and M7.
+
+Port budgets. The top's ports keep their budgets in picoseconds: symbols
+380 ps, labels 430 ps, AHB-Lite half the fabric period. Crossings and the
+core reset are bounded to one core period, 860 ps. Inside the tile, a path
+metric input is due 350 ps after the mean clock arrival and an output leaves
+within 130 ps (delay 704.2 ps).
+
+Power and IR drop, TT, workload run of the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade 1g05
+     - Grade 1g16
+   * - Power of one copy, SRAM estimates included
+     - 380.6 mW
+     - 445.3 mW
+   * - Power of one tile
+     - 17.56 mW
+     - 20.74 mW
+   * - Chip of 130 GBd
+     - eight copies, 3,045 mW
+     - seven copies, 3,117 mW
+   * - Tile leakage at SS, 100 C (``make tile-leakage``)
+     - 0.170 mW
+     - 0.349 mW
+   * - Static IR drop, top and tile
+     - 1.82% and 0.24%
+     - 2.16% and 0.30%
+
+The drop stays within the top's 2.5% and the tile's 0.5%, and their sum
+within 3%, on the same bump plan.
+
+The tile's timing model against flat timing, ``make model-timing
+GRADE=1g16``, in picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - Check
+     - Model worst
+     - Flat worst
+     - Most optimistic at one pin
+   * - SS
+     - Loop
+     - setup
+     - 49.7
+     - 48.5
+     - 16.0 (``pm_even_in``)
+   * - SS
+     - Top to tile
+     - hold
+     - 60.4
+     - 60.5
+     - 6.1 (``bm_in``)
+   * - FF
+     - Loop
+     - setup
+     - 356.8
+     - 355.7
+     - 10.9 (``pm_even_in``)
+   * - FF
+     - Loop
+     - hold
+     - 42.0
+     - 42.2
+     - 3.7 (``pm_even_in``)
+   * - FF
+     - Top to tile
+     - hold
+     - 13.6
+     - 13.6
+     - 1.6 (``scan_in``)
+
+An integrator timing the grade on the models alone keeps 20 ps of setup and
+7 ps of hold margin, up from 4 ps of hold in grade 1g05. The top's own
+sign-off reads +1.2 ps of hold at FF, so a chip that adds skew at the
+block's clock port should time it flat.

@@ -245,7 +245,8 @@ need 130 / (8 x 1.05) = 15.5 lanes, so only 16 qualifies
 (8 x 16 x 1.05 = 134.4 GBd, against 117.6 GBd for 14). LANES stays 16 unless a
 level no longer fits the sign-off machine (about 110,000 synthesized cells a
 level). A cell count off the estimate corrects the planned size instead. The
-workload run must show at least 15.47 steps a cycle (130 x 0.952 / 8).
+workload run must show at least 15.47 steps a cycle (130 x 0.952 / 8), and
+at least 15.97 in the 860 ps grade with seven copies (130 x 0.860 / 7).
 
 Cells
 ~~~~~
@@ -425,6 +426,132 @@ netlist must meet slow-corner timing within 5% of the period before the RTL is
 frozen, and the flat timing of the loop across the hierarchy decides the
 result at both corners.
 
+Speed grade 0.860 ns
+--------------------
+
+A faster grade of the same block runs ``core_clk`` at 860 ps (1.163 GHz),
+with 25.8 ps of setup uncertainty (3%). Seven copies then serve
+16 x 7 / 0.860 = 130.2 GBd, so a chip needs one copy fewer than at 952 ps.
+The RTL, both outlines, the floorplan, the pins and every other target are
+those of the 952 ps grade. The grade is selected by ``GRADE=1g16`` and builds
+in ``build/1g16``. Its period and loop shares are set once, in
+``constraints/grade_1g16.sdc``, and its layout settings in
+``flow/acs_tile/grade_1g16.*`` and ``flow/motueka_tsd/grade_1g16.tcl``,
+beside the stage scripts that both grades share.
+
+At 952 ps the worst loop path of release 1.1 had 23.1 ps of slack, so the
+same layout would miss 860 ps by about 66 ps. The loop is budgeted again term
+by term below. The plan's numbers are shares; the measured ones are those of
+the worst loop path in flat timing at SS of run 15, each with its 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment of the loop
+     - 952 ps plan
+     - 860 ps plan
+     - Measured at 860 ps
+     - Measure
+   * - Clock to output of the scan flop, inverter and tile output buffer
+     - 130
+     - 130
+     - 96.6
+     - SLVT on the launching flop where the tile's paths need it; BUFx8 port
+       buffer as at 952 ps (100.5 there)
+   * - Shuffle wire and repeaters, longest hop (about 365 um), with the slope
+       they leave at the tile's input buffer
+     - 200
+     - 150
+     - 206.4
+     - Repeaters planned by hop length (below)
+   * - Tile input buffer to register (ACS, start forcing, scan mux, setup),
+       behind a sharp edge
+     - 450
+     - 420
+     - 456.8
+     - SLVT on the tile's late paths, driven by a tighter input budget
+   * - Setup uncertainty, 3%
+     - 29
+     - 26
+     - 25.8
+     -
+   * - Derates and clock skew between tiles
+     - 143
+     - 134
+     - 25.8
+     - Clock trunks on M6 and M7
+   * - Period
+     - 952
+     - 860
+     - 811.4 (48.5 ps of slack)
+     -
+
+The worst path runs from tile 12 to tile 6, one row apart. Its hop is
+shorter than 160 um and has no planned repeater; repair added a BUFx4 that
+drives 44 fF at a 144 ps slew (109.3 ps), and the tile's input buffer then
+takes 132.1 ps, against about 35 ps behind the BUFx2 edge that the tile's own
+constraints assume. The 97 ps of slope cost are counted in the wire row,
+which overruns its share by 56 ps. The tile row holds 35 ps of input buffer,
+401.0 ps of ACS and 20.8 ps of setup, each with its derate, and overruns by
+37 ps. The clock row holds only the clock's share: the launching tile clocks
+at 466.6 ps, the capturing one at 400.8 ps (both with derates), and 40.0 ps
+come back as reconvergence pessimism. So the loop closes on the clock
+allowance that the tree leaves unused: with this wire and tile, the tiles'
+clocks may lie about 74 ps apart, not 134. The tile's standalone timing does
+not see the slow edge, so the flat timing of the loop, at both corners, is
+what decides the grade.
+
+The tile's port budgets keep the 952 ps split in form: a PM input is due the
+launch share plus a top share after the mean clock arrival. The top share is
+220 ps, the 150 ps wire share with 70 ps of the skew and derates between
+tiles, so an input is due 130 + 220 = 350 ps after the mean clock arrival.
+That leaves 860 - 25.8 - 350 = 484.2 ps inside the receiving tile, 109 ps
+less than at 952 ps, which drives the tile's SLVT on the late paths. With the
+wire at its share and derated by 5% (157.5 ps), 220 ps leave about 62 ps
+between the mean clock arrivals of two tiles. A PM output must leave within
+130 ps, so its output delay is 860 - 25.8 - 130 = 704.2 ps. Scan ports keep
+half the period. ``bm_in``, ``ctl_*`` and ``dec_out`` keep their absolute
+budgets of 500 and 550 ps, which they meet with room to spare. Throughput
+needs 130 x 0.860 / 7 = 15.97 steps a cycle from the workload run, which
+gives 16.
+
+The measures, each judged at placement and global route (run record 15):
+
+* Shuffle repeaters. Each hop is taken as an L from the driving pin along its
+  row and then along the load's column. A hop gets one BUFx12f repeater for
+  each 160 um of its length beyond the first: 6,105 hops none, 2,931 one and
+  180 two. Each repeater goes to the point on the L nearest its even share
+  that no macro covers, so those of a three-row hop stand in the two bands and
+  the middle channel it crosses. Repair ahead of routing may resize them but
+  takes no buffer or inverter weaker than x4, because it had replaced them
+  with chains of INVx1 to INVx3 at slews of 110 to 150 ps. A spacing of
+  120 um placed 5,174 repeaters and took the global route's overflow from 99
+  to 212 edges, mostly in the middle channel.
+* SLVT in the tile. The tile is synthesized exactly as in the 952 ps grade,
+  to the 952 ps constraints, so both grades share one netlist and the kept
+  outline holds it at 63.5%. Synthesized to 860 ps, the netlist took 41% of
+  its cells to SLVT, or without SLVT grew to 2,320 um2, 72% of the core.
+  The layout flow sizes the cells and swaps to SLVT those of the paths that
+  still miss, up to 24% of the tile's cells. The routed tile has 15.6% SLVT
+  and the top 10.6%, against 25%.
+* Clock. The tiles' tree and the registers' tree above its leaves are routed
+  on M6 and M7, whose resistance is the lowest below the supply layers. Left
+  to M4 to M7, tile clock pins that the tree builder had balanced to 5 ps
+  came out up to 59 ps apart at the global route. All 18 SRAM clock buffers
+  hang on the root's net, so they get a trunk buffer of their own beside the
+  root's first buffer. Without it their slew reached 336 ps against the
+  320 ps limit and the register tree spread the port registers up to 51 ps
+  from their mean against 43 ps; with it they lie within 13.3 ps. No
+  useful skew is built: with the trees balanced, flat timing of the loop
+  meets the period at SS (+48.5 ps) and FF (+355.7 ps setup, +42.2 ps hold).
+* Outline and pins. The tile keeps the 41.184 x 84 um outline of the 952 ps
+  grade, set in its grade file, so that a change of the grade's netlist
+  cannot move it, and the same pin map, so the top's floorplan, grid and bump
+  plan serve both grades.
+
+The RTL is unchanged: no report showed a path that the layout could not
+bring within the period.
+
 Power
 -----
 
@@ -542,7 +669,8 @@ and the derates on the parts they do not share cost the loop little. The
 other feeds the top's registers and is balanced against the tiles, taking
 each tile's own insertion delay from its timing model, so that the tiles'
 registers and the top's clock within a few tens of picoseconds of each
-other. The loop allows about 95 ps between any two tiles (see Loop timing).
+other. The loop allows about 95 ps between any two tiles at 952 ps (see Loop
+timing) and about 62 ps at 860 ps (see Speed grade 0.860 ns).
 ``fabric_clk`` enters on the north edge and drives only the AHB-Lite slave
 and the fabric side of the crossings.
 
@@ -554,9 +682,13 @@ net that arrives at least 60 ps ahead of its earliest write register, so that
 the registers launch after the hold window. The write paths are short, so
 they can give up that skew, and the read paths gain it.
 
-Measured on the routed top at the slow corner (run record 12, flat timing),
-the tiles' registers clock at 382 to 408 ps, the top's at 340 to 369 ps, and
-the SRAMs between 135 and 329 ps.
+In both grades every SRAM's deepest such net is the root's net of the
+register tree, so all 18 SRAM clock buffers hang there. In the 860 ps grade
+they share a trunk buffer of their own beside the root's first buffer (see
+Speed grade 0.860 ns). Measured on the routed tops at the slow corner (run 15,
+flat timing), the tiles' registers clock at 402 to 416 ps and 424 to 437 ps,
+the top's at 344 to 409 ps and 348 to 377 ps, and the SRAMs at 212 to 300 ps
+and 270 to 293 ps, in the 952 ps and 860 ps grades.
 
 Scan
 ----

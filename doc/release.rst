@@ -1,5 +1,72 @@
-Motueka-TSD release 1.1
+Motueka-TSD release 1.2
 =======================
+
+Release 1.2 adds a speed grade to the trellis shaping decoder. Grade 1g16
+runs ``core_clk`` at 860 ps (1.163 GHz), so seven copies serve 130.2 GBd
+where eight copies of grade 1g05, at 952 ps, serve 134.4 GBd. Both grades
+come from one RTL, one tile netlist and one floorplan, with the same outlines,
+pins, power grid and bump plan, and are built from commit RELEASE_COMMIT.
+``make`` builds grade 1g05 and ``make GRADE=1g16`` grade 1g16, each in a
+folder of its own.
+
+Grade 1g05 is release 1.1's layout: both levels' GDS, DEF and netlists are
+those of release 1.1 byte for byte, and ``make signoff`` from a clean
+checkout gave SIGNOFF PASS at both levels with release 1.1's figures (run
+15).
+
+Grade 1g16's tile is signed off. Its top gave SIGNOFF OPEN: every physical,
+timing, electrical, power, IR drop, DRC, LVS and equivalence check passed,
+and only the testbench's ``resets`` run failed, with the gate-level,
+coverage and mutant checks that need it. That run of the locked testbench
+expects a fixed count of orphan steps that only core periods over about
+0.93 ns give (*Motueka-TSD design review*, row D12). The design's counters
+agree with the bench's own model, but the grade's top is not signed off, and
+``--release`` fails it on those open items (``runs/excerpts/15_release.txt``).
+
+What is new
+-----------
+
+* The period and the loop's shares of each grade are set once in
+  ``constraints/grade_*.sdc``, and each level's grade settings sit beside its
+  stage scripts (``flow/*/grade_*``).
+* Grade 1g16 plans the shuffle's repeaters by hop length, routes the clock
+  trunks on M6 and M7, feeds the 18 SRAM clock buffers through a trunk buffer
+  of their own, and closes the tile at 860 ps with SLVT on its late paths
+  (15.6% of its cells). Flat timing of the loop has +48.5 ps of setup at SS
+  and +42.2 ps of hold at FF. *Motueka-TSD plan*, section Speed grade
+  0.860 ns, gives the loop budget and the measures, and run record 15 the
+  runs that chose them.
+* Each grade's limits are its level's limits with the clock lines, the
+  longest max delay and the throughput goal changed, which ``make
+  check-grade-limits`` holds them to.
+* ``make tile-leakage`` gives the routed tile's leakage at SS: 0.170 mW in
+  grade 1g05 and 0.349 mW in grade 1g16.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff GRADE=1g16`` gather the same 18 views as
+release 1.1 (below) under ``build/handoff`` and ``build/1g16/handoff``, each
+with its manifest. The tile's pins and outline are the same in both grades.
+
+Known limits
+------------
+
+* Grade 1g16's top is not signed off, for the testbench run above.
+* Grade 1g16's top has +1.2 ps of hold at FF in its sign-off, and its tile
+  model reads up to 6.07 ps optimistic in hold against flat timing; an
+  integrator timing on the models alone keeps 20 ps of setup and 7 ps of
+  hold for this grade.
+* Grade 1g16's global route ends with 106, 76 and 76 gcell edges over the
+  adjusted capacity, each by one track, and the detailed router finishes with
+  no violation.
+* Grade 1g16 draws 445.3 mW a copy at TT on the workload, 3,117 mW for the
+  seven copies of a chip against 3,045 mW for eight copies of grade 1g05.
+  These figures include the SRAMs' estimated power.
+* The limits of release 1.1 below hold for both grades.
+
+Release 1.1
+-----------
 
 Release 1.1 is the trellis shaping decoder as a hard macro on ASAP7: the top
 level ``motueka_tsd`` with 16 copies of the hardened ACS tile and 18 SRAMs.
@@ -12,7 +79,7 @@ levels under the release bars (``runs/excerpts/14_release.txt``, run
 record 14).
 
 Changes from release 1.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the layout, only the top's tap master changed. The top now places the
 tile's ``TAPCELL_ASAP7_75t_L`` in place of ``TAPCELL_ASAP7_75t_R``, at the
@@ -34,7 +101,7 @@ records give the figures of run 14. ``make handoff`` on the release build,
 at commit b25630b, gathered all 18 views.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` gathers these views under ``build/handoff`` with a manifest
 of sizes, SHA-256 sums and the commit. *Motueka-TSD integration notes* tell
@@ -55,7 +122,7 @@ how to place, power, clock, time and test the block with them.
        pin order
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAMs are the kit's abstracts, with no layout and a typical-only timing
   view. Every figure that rests on them (SRAM paths, power, IR drop) is an

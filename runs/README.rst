@@ -199,10 +199,101 @@ total in tracks. Area is the cell area, or the die for the top.
      - 0
      - 317.0 x 388 um
      - f519c5c, 441ba2d
+   * - 15a
+     - 1g16 top
+     - flat timing of the routed top
+     - -4.4 (global route, repaired); flat loop -40.7
+     - 
+     - 
+     - 99
+     - 0
+     - 317.0 x 388 um
+     - 5d2aa38 and its working tree
+   * - 15b
+     - 1g16 top
+     - global route
+     - -14.2
+     - 
+     - 
+     - 212
+     - 
+     - 317.0 x 388 um
+     - 5d2aa38 and its working tree
+   * - 15c
+     - 1g16 top
+     - global route
+     - +5.0
+     - 
+     - 
+     - 55
+     - 
+     - 317.0 x 388 um
+     - 5d2aa38 and its working tree
+   * - 15d
+     - 1g16 top
+     - global route
+     - -78.9
+     - 
+     - 
+     - 109
+     - 
+     - 317.0 x 388 um
+     - 5d2aa38 and its working tree
+   * - 15e
+     - 1g16 top
+     - routed, partial sign-off
+     - -5.6 (global route); flat loop +26.0
+     - 0
+     - +13.4 (flow, FF)
+     - 44, 35, 35
+     - 0
+     - 317.0 x 388 um
+     - 06bc49e
+   * - 15f
+     - 1g16 top
+     - routed, partial sign-off
+     - +12.1 (global route); flat loop +50.0
+     - 0
+     - +8.0 (partial sign-off)
+     - 70, 51, 51
+     - 0
+     - 317.0 x 388 um
+     - 06bc49e and its working tree
+   * - 15g
+     - 1g16 top
+     - routed, partial sign-off
+     - +38.7 (partial sign-off); flat loop +44.6
+     - 0
+     - +3.3 (partial sign-off)
+     - 84, 68, 68
+     - 0
+     - 317.0 x 388 um
+     - ffbba28
+   * - 15h
+     - 1g16 both
+     - routed, partial sign-off
+     - +27.2 (partial sign-off); flat loop +48.5
+     - 0
+     - +1.2 (partial sign-off)
+     - 106, 76, 76
+     - 0
+     - 317.0 x 388 um
+     - 2686b78
+   * - 15
+     - both grades
+     - ``make signoff`` from clean checkouts, 1g16 ``--release``
+     - 1g05 +17.2, 1g16 +27.2 (sign-off)
+     - 0
+     - 1g05 +6.2, 1g16 +1.2 (sign-off)
+     - 1g05 12, 10, 36; 1g16 106, 76, 76
+     - 0
+     - 317.0 x 388 um
+     - 3331736, 2686b78
 
 Records: ``01_tile_trial.rst``, ``02_top_trial.rst``, ``03_shuffle_grid.rst``,
 ``04_top_route.rst``, ``05_tile_route.rst``, ``06_clean_build.rst``, ``07_top_route.rst``, ``08_tile_signoff.rst``,
 ``09_tile_order.rst``, ``10_pm_low_bits.rst``, ``11_top_clock_route.rst``,
-``12_top_signoff.rst``, ``13_power_grid.rst``, ``14_tap_master.rst``. ``signoff.csv`` holds the
+``12_top_signoff.rst``, ``13_power_grid.rst``, ``14_tap_master.rst``,
+``15_speed_grade.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, which the sign-off
 command compares with its next run.
