@@ -5,7 +5,7 @@ Release 1.2 adds a speed grade to the trellis shaping decoder. Grade 1g16
 runs ``core_clk`` at 860 ps (1.163 GHz), so seven copies serve 130.2 GBd
 where eight copies of grade 1g05, at 952 ps, serve 134.4 GBd. Both grades
 come from one RTL, one tile netlist and one floorplan, with the same outlines,
-pins, power grid and bump plan, and are built from commit RELEASE_COMMIT.
+pins, power grid and bump plan, and are built from commit f672399.
 ``make`` builds grade 1g05 and ``make GRADE=1g16`` grade 1g16, each in a
 folder of its own.
 
