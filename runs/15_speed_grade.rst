@@ -202,7 +202,7 @@ three chains' last nets while the scan shift simulation passed all 17.
      - 130.2 GBd, seven copies
    * - DRC errors, top
      - 0
-     - 0 (SEEDS_16)
+     - 0, and none in draws 2 and 3 of the windows
 
 The top's one open item is the testbench's ``resets`` run::
 
@@ -237,6 +237,10 @@ The release bars were applied to grade 1g16 at the release commit
 (``excerpts/15_release.txt``). Its tile passes them; its top fails them on
 the open items above, since a release allows none. The grade's top DRC was
 drawn again with seeds 2 and 3, each in a folder of its own.
+
+A clean-clone run of ``.ci/run`` with an empty ``HOME`` passed every step in
+12 min 56 s at commit c9e6638, building both grades; the function checks of
+grade 1g16's top reported the ``resets`` run as open.
 
 Not run: a full sign-off of runs 15a to 15g, which were judged at placement,
 global route and the partial sign-off named above, and ``--release`` on
