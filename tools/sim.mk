@@ -18,13 +18,16 @@ sim_runs = $(call sim_json,$(1),print(" ".join(p.replace(" "$(comma)"$(comma)") 
 comma := ,
 
 # One run: $(1) design, $(2) plusargs with commas, $(3) the command before
-# them, $(4) the simulator's name for the log. It passes when it exits 0, its last line of its own is BENCH PASS and it
+# them, $(4) the simulator's name for the log. The core period is the design's
+# first clock unless the shell variable period is set. It passes when it exits 0, its last line of its own is BENCH PASS and it
 # printed no BENCH FAIL, %Error or assertion failure.
 define sim_run_one
 name=$$(echo '$(2)' | tr -d '+' | tr '$(comma)' '_'); \
+run_period=$${period:-$(call sim_period,$(1))}; \
+[ -z "$$period" ] || name="$${name}_period_$$period"; \
 log=$(SIM_DIR)/$(1)/$$name.$(4).log; \
 start=$$(date +%s%N); \
-timeout $(SIM_TIMEOUT) $(3) $$(echo '$(2)' | tr '$(comma)' ' ') +period_ns=$(call sim_period,$(1)) > $$log 2>&1; \
+timeout $(SIM_TIMEOUT) $(3) $$(echo '$(2)' | tr '$(comma)' ' ') +period_ns=$$run_period > $$log 2>&1; \
 status=$$?; \
 millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 last=$$(grep -v '^- ' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
@@ -43,7 +46,7 @@ endef
 
 sim_summary = echo "$$passed passed, $$failed failed"; test $$failed -eq 0 && test $$passed -gt 0
 
-.PHONY: test test-verilator
+.PHONY: test test-verilator test-periods
 
 test:
 	@mkdir -p $(addprefix $(SIM_DIR)/,$(SIM_DESIGNS))
@@ -51,6 +54,21 @@ test:
 	@passed=0; failed=0; \
 	$(foreach design,$(SIM_DESIGNS),$(foreach run,$(call sim_runs,$(design)),\
 	  $(call sim_run_one,$(design),$(run),poppy sim --threads $(SIM_THREADS) --top $(call sim_top,$(design)) $(call sim_sources,$(design)),poppy))) \
+	$(sim_summary)
+
+# Every run of the top bench at core periods around both grades' clocks, with
+# the fabric clock at the bench's own period, so that no expectation of the
+# bench depends on the ratio of the two clocks
+SIM_PERIODS ?= 0.800 0.860 0.952 1.100
+
+test-periods:
+	@mkdir -p $(SIM_DIR)/motueka_tsd
+	@$(call sim_check_design,motueka_tsd)
+	@passed=0; failed=0; \
+	for period in $(SIM_PERIODS); do \
+	  $(foreach run,$(call sim_runs,motueka_tsd),\
+	    $(call sim_run_one,motueka_tsd,$(run),poppy sim --threads $(SIM_THREADS) --top $(call sim_top,motueka_tsd) $(call sim_sources,motueka_tsd),poppy)) \
+	done; \
 	$(sim_summary)
 
 # Verilator builds from the project root, so the bench finds its data files
