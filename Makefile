@@ -29,8 +29,10 @@ include tools/equiv.mk
 .PHONY: all test signoff clean check-floorplan test-model handoff
 all: tile top
 
-# The reference model checks itself before the benches run
-test: test-model
+# The reference model checks itself before the benches run, and the top bench
+# runs at four core periods (test-periods) before both benches run at their
+# designs' own clock periods
+test: test-model test-periods
 test-model:
 	$(PYTHON) model/test_model.py
 
