@@ -263,16 +263,27 @@ last column gives the run that shows it.
        sizing and SLVT (15.6% routed).
      - Run record 15, run 15h; the floorplan check of grade 1g16
    * - D12
-     - The locked testbench's ``resets`` run counts 9 orphan steps, a figure
-       that holds only for core periods above about 0.93 ns: at 860 ps its
-       four frames end before the fabric sequence beside them, and the held
-       last step counts 55 times more. The design's counters agree with the
-       bench's own model.
+     - The top testbench's ``resets`` run counted 9 orphan steps, a figure
+       that held only for core periods above about 0.93 ns. In its fork
+       "fabric reset while a bypassed frame is in flight", the branch of four
+       frames ended on a valid step, and nothing lowered ``sym_valid`` until
+       the join. At 860 ps the frames end 55 core cycles before the fabric
+       sequence beside them, so the held step counted 55 times more (64, as
+       the bench's own counter model also said); at 800 ps, 137 more. The
+       failing case is the resets run of release 1.1's bench at 860 ps.
      - Medium
-     - None in the design. The bench is locked, so the run stays listed in
-       ``signoff/pending`` for grade 1g16 with bench, gate-level, coverage
-       and mutant items; grade 1g05 runs it and passes.
-     - Grade 1g16's top sign-off in run 15
+     - In the bench, not the design: every fork branch that drives the
+       symbol port ends with one idle cycle, and a check after each of the
+       nine joins fails a run whose ``sym_valid`` is still high, at any clock
+       ratio. The orphan steps that had arrived inside a fabric reset are
+       sent on purpose: five, inside a 12-cycle fabric reset, with the
+       counters expected at exactly 0 and 14. The fabric reset in a counter
+       read's first handshake cycle is repeated across the phases of the
+       core clock, which keeps the settle-wait mutant that release 1.1's
+       bench caught.
+     - Run record 16: every top bench run at 0.800, 0.860, 0.952 and
+       1.100 ns (``make test-periods``), both grades' mutant draws and
+       coverage, and grade 1g16's top sign-off
    * - D13
      - Grade 1g16: the tile's timing model is up to 6.07 ps optimistic in
        hold at a branch metric input at SS, against the 4 ps margin given for

@@ -634,13 +634,13 @@ hand-off folder, ``build/1g16/handoff``, holds the same 18 views with a
 manifest of its own. Everything above holds for it except what this section
 gives. Figures are from run 15, ``make signoff GRADE=1g16 THREADS=8
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit 2686b78, and the
-project's own checks on that build.
+project's own checks on that build; run 16 signed the same layout off again
+from commit 1285d6a with the same figures.
 
-The grade's top is not signed off. Its sign-off passed every physical,
-timing, electrical, power and equivalence check, and failed only the locked
-testbench's ``resets`` run, whose fixed orphan count holds for core periods
-over about 0.93 ns (*Motueka-TSD design review*, row D12), with the
-gate-level, coverage and mutant checks that need that run.
+The grade is signed off at both levels (run 16). Run 15 had left its top
+open on one run of the top testbench, whose fixed orphan count held only for
+core periods over about 0.93 ns (*Motueka-TSD design review*, row D12); the
+bench is fixed and that run passes at 860 ps.
 
 Outline, pins and power grid are those of grade 1g05, so one floorplan of a
 chip serves both grades. The tile's netlist is grade 1g05's too; its layout

@@ -289,11 +289,22 @@ total in tracks. Area is the cell area, or the die for the top.
      - 0
      - 317.0 x 388 um
      - 3331736, 2686b78
+   * - 16
+     - both grades
+     - bench fix; ``make signoff`` from clean checkouts, ``--release`` on
+       both tops
+     - 1g05 +17.2, 1g16 +27.2 (sign-off)
+     - 0
+     - 1g05 +6.2, 1g16 +1.2 (sign-off)
+     - 1g05 12, 10, 36; 1g16 106, 76, 76
+     - 0
+     - 317.0 x 388 um
+     - 1285d6a
 
 Records: ``01_tile_trial.rst``, ``02_top_trial.rst``, ``03_shuffle_grid.rst``,
 ``04_top_route.rst``, ``05_tile_route.rst``, ``06_clean_build.rst``, ``07_top_route.rst``, ``08_tile_signoff.rst``,
 ``09_tile_order.rst``, ``10_pm_low_bits.rst``, ``11_top_clock_route.rst``,
 ``12_top_signoff.rst``, ``13_power_grid.rst``, ``14_tap_master.rst``,
-``15_speed_grade.rst``. ``signoff.csv`` holds the
+``15_speed_grade.rst``, ``16_bench_fix.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, which the sign-off
 command compares with its next run.
