@@ -160,8 +160,12 @@ signoff/motueka_tsd.toml --release`` and ``signoff run
 signoff/motueka_tsd_1g16.toml --release`` each gave SIGNOFF PASS, with 30
 checks passing and the record check 21 of 21.
 
-A clean-clone run of ``.ci/run`` with an empty ``HOME`` is recorded below
-once it has run.
+A clean-clone run of ``.ci/run`` with an empty ``HOME`` (``env -i``) passed
+every step in 12 min 53 s at commit cf0539b, building and checking both
+grades. Its function checks now include mutants and coverage of both grade
+1g16 configurations (both pass), and its ``make test`` step ran the 36 runs
+at four core periods and the 12 runs of both benches, all passing. That clone
+had no locked files beside it, so its lock check read N/A.
 
 Not run: ``--release`` on the tiles, whose benches did not change, so their
 release runs stand (grade 1g05's tile in run 14, for release 1.1; grade
