@@ -3,8 +3,10 @@
 
 A grade's file (NAME_GRADE.limits.toml) may differ from its level's file
 (NAME.limits.toml) only in the core clock's functional period and
-uncertainty, the longest max delay, and the figure and value of the
-throughput goal. Any other changed, added or removed line fails.
+uncertainty, the longest max delay, the figure and value of the throughput
+goal and the comment above that goal, and in goals of the grade's own
+appended after the level's last line (GRADE_GOALS: a figure, a value and a
+bound each, under comments). Any other changed, added or removed line fails.
 """
 import argparse
 import glob
@@ -14,6 +16,13 @@ import sys
 
 TABLE = re.compile(r"^\s*\[\[?\s*([\w.]+)\s*\]\]?")
 KEY = re.compile(r"^\s*([\w.]+)\s*=")
+COMMENT = re.compile(r"^\s*(#.*)?$")
+
+# Goals that a grade may add to its level's, with their keys and values: the
+# power of a 130 GBd chip of seven copies against eight of grade 1g05 at TT
+# on the workload (8 x 380.64 mW)
+GRADE_GOALS = {"power_mw_seven_copies": {"figure": '"power_mw_seven_copies"', "value": '"power_mw * 7.0"',
+                                         "max": "3045.0"}}
 
 
 def blocks(lines):
@@ -44,18 +53,69 @@ def allowed(table, key):
     return False
 
 
+def goal_comment(lines, number):
+    """Whether line number (from 1) is a comment in the run of comments
+    directly above a throughput goal's table."""
+    index = number - 1
+    if not lines[index].lstrip().startswith("#"):
+        return False
+    while index < len(lines) and lines[index].lstrip().startswith("#"):
+        index += 1
+    if index >= len(lines) or not re.match(r"^\s*\[\[\s*goal\s*\]\]", lines[index]):
+        return False
+    for line in lines[index + 1:]:
+        if TABLE.match(line):
+            break
+        key = KEY.match(line)
+        if key and key.group(1) == "figure":
+            return '"throughput_gbaud_' in line
+    return False
+
+
+def appended_goals(lines, first):
+    """Faults of the lines after the level's last one: comments, blank lines
+    and [[goal]] tables of GRADE_GOALS with exactly their keys."""
+    faults = []
+    goals = []
+    for number, line in enumerate(lines, start=first):
+        header = TABLE.match(line)
+        if header:
+            if header.group(1) != "goal" or not line.strip().startswith("[["):
+                faults.append(f"line {number} adds table [{header.group(1)}]")
+            goals.append({"line": number, "keys": {}})
+            continue
+        if COMMENT.match(line):
+            continue
+        key = KEY.match(line)
+        if not key or not goals:
+            faults.append(f"line {number} added outside a goal: {line.strip()!r}")
+            continue
+        goals[-1]["keys"][key.group(1)] = line.split("=", 1)[1].split("#", 1)[0].strip()
+    for goal in goals:
+        figure = goal["keys"].get("figure", "").strip('"')
+        if figure not in GRADE_GOALS:
+            faults.append(f"line {goal['line']} adds a goal that no grade may add: {figure or 'no figure'}")
+        elif goal["keys"] != GRADE_GOALS[figure]:
+            faults.append(f"line {goal['line']} goal {figure} reads {goal['keys']}, "
+                          f"not {GRADE_GOALS[figure]}")
+    return faults
+
+
 def compare(level_path, grade_path):
     level = open(level_path).read().splitlines()
     grade = open(grade_path).read().splitlines()
-    if len(level) != len(grade):
+    if len(grade) < len(level):
         return [f"{len(grade)} lines against the level's {len(level)}"]
+    faults = appended_goals(grade[len(level):], len(level) + 1)
+    grade = grade[:len(level)]
     # Table keys are read whole first, so that a key's context holds the
     # table's name and modes wherever they stand in it
     level_tables = [table for table, _ in blocks(level)]
     grade_tables = [table for table, _ in blocks(grade)]
-    faults = []
     for number, (old, new) in enumerate(zip(level, grade), start=1):
         if old == new:
+            continue
+        if goal_comment(level, number) and goal_comment(grade, number):
             continue
         old_key = KEY.match(old)
         new_key = KEY.match(new)
