@@ -45,8 +45,12 @@ signoff: tile top
 	signoff run signoff/motueka_tsd$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k equiv check-floorplan check-scan-tile check-scan-top check-reset-x flat-timing clock-report \
 	  model-timing check-grade-limits || status=1; \
-	$(PYTHON) scripts/flow_gate.py --build $(GRADE_BUILD) --grade $(GRADE) || status=1; \
+	$(PYTHON) scripts/flow_gate.py --build $(GRADE_BUILD) --grade $(GRADE) $(FLOW_GATE_RECOVER) || status=1; \
 	exit $$status
+
+# The flow gate also reads the power recovery stage's reports where the
+# grade's layouts pass through it
+FLOW_GATE_RECOVER := $(if $(filter 6_recover,$(TILE_ROUTED) $(TOP_ROUTED)),--recover)
 
 # Placed design and flow settings against the floorplan and scan targets
 check-floorplan:

@@ -2,7 +2,8 @@
 """Fail the flow's last stage at each level on what sign-off would refuse.
 
 Reads the flow's own summary reports: slack at the slow and fast corners,
-router violations and the final checks. Global-route overflow stops the flow
+router violations and the final checks, and with --recover those of the
+power recovery stage too. Global-route overflow stops the tile's flow
 itself. A miss that signoff/pending lists under its key (flow-LEVEL-ITEM,
 LEVEL_GRADE for a grade other than 1g05) is reported as pending.
 """
@@ -59,7 +60,7 @@ def router_violations(path):
     return len(re.findall(r"^\s*violation type", text, re.M | re.I))
 
 
-def check_tile(root, build_root, grade, report):
+def check_tile(root, build_root, grade, report, recover=False):
     level = grade_level("acs_tile", grade)
     build = os.path.join(root, build_root, "acs_tile")
     reports = os.path.join(build, "reports")
@@ -74,9 +75,13 @@ def check_tile(root, build_root, grade, report):
     violations = router_violations(os.path.join(reports, "route_drc.rpt"))
     report.check(f"flow-{level}-router-violations", violations == 0,
                  f"{violations} router violations after detailed routing")
+    if recover:
+        violations = router_violations(os.path.join(reports, "recover_route_drc.rpt"))
+        report.check(f"flow-{level}-recover-router-violations", violations == 0,
+                     f"{violations} router violations after the power recovery's detailed routing")
 
 
-def check_top(root, build_root, grade, report):
+def check_top(root, build_root, grade, report, recover=False):
     level = grade_level("motueka_tsd", grade)
     build = os.path.join(root, build_root, "motueka_tsd")
     reports = os.path.join(build, "reports")
@@ -86,7 +91,7 @@ def check_top(root, build_root, grade, report):
     report.check(f"flow-{level}-place-setup", setup >= 0.0, f"placed setup {setup:+.1f} ps")
     report.check(f"flow-{level}-place-hold", hold >= 0.0, f"placed hold {hold:+.1f} ps (ideal clocks)")
     check_slvt(report, f"flow-{level}-slvt", os.path.join(build, "4_place.def"))
-    for stage in ("grt_repair", "route_grt", "eco_grt"):
+    for stage in ("grt_repair", "route_grt", "eco_grt") + (("recover_grt",) if recover else ()):
         overflow = key_values(os.path.join(reports, f"{stage}_congestion_summary.rpt"))
         if "overfull_edges" not in overflow or "pin_access_edges" not in overflow:
             raise ValueError(f"{stage}_congestion_summary.rpt has no edge counts")
@@ -100,7 +105,10 @@ def check_top(root, build_root, grade, report):
             report.check(f"flow-{level}-{kind}-{corner}", slack >= 0.0,
                          f"{kind} {slack:+.1f} ps at the {name} corner, extracted")
     check_slvt(report, f"flow-{level}-slvt-routed", os.path.join(build, "6_final.def"))
-    for stage, name in (("route", "router-violations"), ("eco_route", "eco-router-violations")):
+    routes = (("route", "router-violations"), ("eco_route", "eco-router-violations"))
+    if recover:
+        routes += (("recover_route", "recover-router-violations"),)
+    for stage, name in routes:
         violations = router_violations(os.path.join(reports, f"{stage}_drc.rpt"))
         report.check(f"flow-{level}-{name}", violations == 0,
                      f"{violations} router violations after detailed routing ({stage})")
@@ -119,14 +127,16 @@ def main():
     parser.add_argument("--grade", default=BASE_GRADE)
     parser.add_argument("--level", choices=["acs_tile", "motueka_tsd", "all"], default="all")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--recover", action="store_true",
+                        help="the grade's layouts pass through the power recovery stage (6_recover)")
     args = parser.parse_args()
 
     report = Report(pending_keys(os.path.join(args.root, args.pending)))
     try:
         if args.level in ("acs_tile", "all"):
-            check_tile(args.root, args.build, args.grade, report)
+            check_tile(args.root, args.build, args.grade, report, args.recover)
         if args.level in ("motueka_tsd", "all"):
-            check_top(args.root, args.build, args.grade, report)
+            check_top(args.root, args.build, args.grade, report, args.recover)
     except (OSError, ValueError) as error:
         print(f"FAIL    the flow reports could not be read: {error}")
         return 1

@@ -2,7 +2,7 @@
 # extracted parasitics at the slow and fast corners
 
 source [file join [file dirname [info script]] kit.tcl]
-load_stage 6_route
+load_stage $::env(TILE_ROUTED)
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]

@@ -2,3 +2,5 @@
 # every threshold voltage
 TILE_SYNTH_GRADE := 1g05
 TILE_SYNTH_DONT_USE := $(SYNTH_DONT_USE)
+# The final stage reads the routed database as it is
+TILE_ROUTED := 6_route

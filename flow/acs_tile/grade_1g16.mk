@@ -4,3 +4,7 @@
 # kept outline against 64%) without SLVT, or took 41% of its cells to SLVT.
 TILE_SYNTH_GRADE := 1g05
 TILE_SYNTH_DONT_USE := $(SYNTH_DONT_USE)
+# The final stage reads the routed database after power recovery
+# (6_recover.tcl): smaller drives and higher threshold voltages where slack
+# allows
+TILE_ROUTED := 6_recover

@@ -94,12 +94,21 @@ $(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.hash $(KIT_LIBS_FF)
 	$(call tile_stage,6_route,$(TILE_BOTH_CORNERS))
 	$(call tile_vt_share,6_route)
 
+# Power recovery on the routed database, in the grades that name it as
+# their routed stage (TILE_ROUTED)
+$(TILE_DIR)/6_recover.hash: $(TILE_DIR)/6_route.odb FORCE
+	$(call content_stamp,$@,$(TILE_DIR)/6_route.odb $(TILE_COMMON) $(TILE_FLOW)/6_recover.tcl flow/power_recovery.tcl,)
+
+$(TILE_DIR)/6_recover.odb: $(TILE_DIR)/6_recover.hash $(KIT_LIBS_FF)
+	$(call tile_stage,6_recover,$(TILE_BOTH_CORNERS))
+	$(call tile_vt_share,6_recover)
+
 # Final checks, routed database and netlist, extracted timing
-$(TILE_DIR)/6_final.hash: $(TILE_DIR)/6_route.odb FORCE
-	$(call content_stamp,$@,$(TILE_DIR)/6_route.odb $(TILE_COMMON) $(TILE_FLOW)/6_final.tcl,)
+$(TILE_DIR)/6_final.hash: $(TILE_DIR)/$(TILE_ROUTED).odb FORCE
+	$(call content_stamp,$@,$(TILE_DIR)/$(TILE_ROUTED).odb $(TILE_COMMON) $(TILE_FLOW)/6_final.tcl,)
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.hash $(KIT_LIBS_FF)
-	$(call tile_stage,6_final,$(TILE_BOTH_CORNERS))
+	$(call tile_stage,6_final,$(TILE_BOTH_CORNERS) TILE_ROUTED=$(TILE_ROUTED))
 
 # GDS, with the kit's cell layouts merged in
 TILE_GDS_CELLS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -73,3 +73,25 @@ foreach vt {L R SL} {
         lappend physical_only_cells ${base}_ASAP7_75t_$vt
     }
 }
+
+# Power recovery, where the grade asks for it (6_recover.tcl), in ps.
+# Setup margin on the flow's own extraction, which read the routed tile 1 to
+# 3 ps worse than sign-off; a margin of 2 gained 0.005 mW a tile over 3.
+set recovery_setup_margin 3
+# Slack that recovery may take from the worst path of each path metric port.
+# The top's loop crosses one output and one input of a tile, and had 27 ps
+# at sign-off in release 1.2; with no port held the flow's loop fell to
+# 14 ps (some -8 ps at sign-off), and 8 ps a port left the top 33 ps in the
+# flow (run 17).
+set recovery_port_share 8
+# With 0, the other ports (branch metrics, controls, decisions), whose top
+# paths are far from its worst, give slack down to the margin
+set recovery_hold_all_ports 0
+# With 1, registers may take a higher threshold voltage where their data
+# input and output have the slack: 19 did, for 0.005 mW a tile (run 17)
+set recovery_registers 0
+# Hold in both modes keeps what the routed tile had, or this margin
+set recovery_hold_margin 10
+# Edge at a changed cell's output, at the slow corner. Inside the tile, 150
+# ps gained 0.018 mW a tile over 60.
+set recovery_slew_cap 60

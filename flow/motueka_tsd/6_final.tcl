@@ -1,7 +1,7 @@
 # motueka_tsd final checks, fill, the routed database and DEF, and the netlist
 
 source [file join [file dirname [info script]] kit.tcl]
-load_stage 6_eco
+load_stage $::env(TOP_ROUTED)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

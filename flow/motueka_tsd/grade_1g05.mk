@@ -3,3 +3,5 @@
 # hold optimism at one loop input)
 MODEL_MARGIN_SETUP ?= 20
 MODEL_MARGIN_HOLD ?= 4
+# The final stage reads the database of the repair on extracted routes
+TOP_ROUTED := 6_eco

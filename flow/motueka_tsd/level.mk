@@ -2,6 +2,8 @@
 
 TOP_DIR := $(GRADE_BUILD)/motueka_tsd
 TOP_FLOW := flow/motueka_tsd
+# The grade's model margins (model-timing) and routed stage (TOP_ROUTED)
+include $(TOP_FLOW)/grade_$(GRADE).mk
 TOP_RTL := rtl/clock_gate.v rtl/sync_2ff.v rtl/reset_sync.v rtl/sram_256x128.v rtl/sram_256x32.v \
   rtl/bmu.v rtl/survivor_bank.v rtl/traceback.v rtl/reorder.v rtl/sym_input.v rtl/ahb_regs.v \
   rtl/motueka_tsd.v
@@ -155,11 +157,27 @@ $(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.odb FORCE
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash | $(TOP_DIR)/6_route.odb $(KIT_LIBS_FF)
 	$(call top_late_stage,6_eco,KIT_RCX_RULES=$(KIT_RCX_RULES) $(TOP_BOTH_CORNERS))
 
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/6_eco.odb FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_eco.odb $(TOP_FINAL_COMMON) $(TOP_FLOW)/6_final.tcl,)
+# Power recovery on the routed database, in the grades that name it as
+# their routed stage (TOP_ROUTED)
+$(TOP_DIR)/6_recover.hash: $(TOP_DIR)/6_eco.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_eco.odb $(TOP_FINAL_COMMON) $(TOP_FLOW)/6_recover.tcl flow/power_recovery.tcl,)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash | $(TOP_DIR)/6_eco.odb
-	$(call top_late_stage,6_final)
+$(TOP_DIR)/6_recover.odb: $(TOP_DIR)/6_recover.hash | $(TOP_DIR)/6_eco.odb $(KIT_LIBS_FF)
+	$(call top_late_stage,6_recover,KIT_RCX_RULES=$(KIT_RCX_RULES) $(TOP_BOTH_CORNERS))
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_FINAL_COMMON) $(TOP_FLOW)/6_final.tcl,)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash | $(TOP_DIR)/$(TOP_ROUTED).odb
+	$(call top_late_stage,6_final,TOP_ROUTED=$(TOP_ROUTED))
+
+# Edges at the tiles' path metric inputs over all hops, at the typical and
+# slow corners (reports/hop_slew_CORNER.rpt)
+.PHONY: hop-slew
+hop-slew: $(TOP_DIR)/views/motueka_tsd_ss.spef
+	$(call top_late_stage,hop_slew,VIEW_CORNER=TT TOP_LIBS="$(KIT_LIBS_TT) $(KIT_FAKERAM_LIBS) $(TILE_DIR)/views/acs_tile_tt.lib",_tt)
+	$(call top_late_stage,hop_slew,VIEW_CORNER=SS,_ss)
+	cat $(TOP_DIR)/reports/hop_slew_tt.rpt $(TOP_DIR)/reports/hop_slew_ss.rpt
 
 # Views for hand-off, one session a corner, and one more for the scan shift
 # constraints
@@ -283,7 +301,6 @@ clock-report: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
 # ones the integration notes give for each grade (flow/motueka_tsd/grade_*.mk).
 MODEL_DIR := $(TOP_DIR)/reports/model
 MODEL_CORNERS ?= ss ff
-include $(TOP_FLOW)/grade_$(GRADE).mk
 
 .PHONY: model-timing
 model-timing: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)

@@ -101,3 +101,17 @@ foreach vt {L R SL} {
 # over what the flow saw, so this repair keeps that much in hand.
 set eco_setup_margin 25
 set eco_slew_margin 25
+
+# Power recovery, where the grade asks for it (6_recover.tcl), in ps.
+# Sign-off read the routed loop about 22 ps worse than the flow's own
+# extraction, and routing the changed nets again moves the flow's worst
+# path by a few ps, so recovery keeps 40 ps of setup slack in hand on it.
+set recovery_setup_margin 40
+# Hold keeps what the routed top had, or this margin
+set recovery_hold_margin 10
+# Edge at a changed cell's output, at the slow corner, well inside the
+# 320 ps limit and the 240 ps that repair aims at. With 60 ps, 2,200
+# synthesized INVx4 that drive the SRAMs' write data and the tiles' branch
+# metrics kept their size (80 to 220 ps edges there), and the top's own
+# cells drew 1.26 mW more (run 17).
+set recovery_slew_cap 150
