@@ -24,11 +24,11 @@ extract_top 6_recover_before
 report_top_stage recover_before
 
 # Registers, clock gates, ties and the cells that drive or load a port keep
-# their cells. The repeaters of the shuffle's hops keep their size and may
-# only take a higher threshold voltage, which leaves their wires as they
-# are: downsized, hops that met the margin here lost 10 to 20 ps once their
-# nets were routed again (run 17). The weak cells that the grade keeps out
-# of repair are free for the top's other cells.
+# their cells, and so do the repeaters of the shuffle's hops. Downsized,
+# hops that met the margin here lost 10 to 20 ps once their nets were routed
+# again; taken to RVT, a hop that kept 33 ps in the flow's timing kept 1 ps
+# at sign-off (run 17). The weak cells that the grade keeps out of repair
+# are free for the top's other cells.
 set fixed_masters {DFF* SDF* ICG* TIE* TAPCELL* FILLER* DECAP* fakeram* acs_tile*}
 set hop_cells {}
 foreach net_name [shuffle_nets] {
@@ -46,10 +46,10 @@ foreach inst $hop_cells {
 }
 unset_dont_use [get_lib_cells {BUFx2_* BUFx3_* INVx1_* INVx2_* INVx3_*}]
 set sized [power_recovery::pass size $recovery_setup_margin $recovery_hold_margin $recovery_slew_cap $fixed_masters]
+set swapped [power_recovery::pass vt $recovery_setup_margin $recovery_hold_margin $recovery_slew_cap $fixed_masters]
 foreach inst $hop_cells {
     $inst setDoNotTouch 0
 }
-set swapped [power_recovery::pass vt $recovery_setup_margin $recovery_hold_margin $recovery_slew_cap $fixed_masters]
 power_recovery::write_log [file join $reports recover_changes.rpt]
 
 # Slew and load limits in both modes. Under functional case analysis the
