@@ -65,11 +65,95 @@ report_check_types -max_slew -max_capacitance -violators > [file join $reports r
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Static IR drop. The channels between tile columns hold short stretches of
+# rows that the top feeds from the one VDD strap on M5 that crosses each
+# stretch, over 18 nm rails. CTS stood the register tree's buffers 15 to a
+# 6 um stretch below the fenced BMU band, and the rail shared by the two rows
+# that held most of them read 2.50% of drop at its far end at sign-off,
+# against 2.5% (run 17). Where the clock buffers farther from the strap than
+# half its pitch add up to a drive of clock_far_drive or more in a row, that
+# row's far part is kept free while the recovery legalizes, so that its
+# cells spread into the rows beside it.
+proc strap_distance {rows straps x y} {
+    foreach row $rows {
+        lassign $row ry rx0 rx1
+        if {$y != $ry || $x < $rx0 || $x > $rx1} {
+            continue
+        }
+        set nearest {}
+        foreach strap $straps {
+            lassign $strap sx sy0 sy1
+            if {$sx >= $rx0 && $sx <= $rx1 && $y >= $sy0 && $y <= $sy1} {
+                if {$nearest eq "" || abs($x - $sx) < abs($x - [lindex $nearest 0])} {
+                    set nearest [list $sx $rx0 $rx1]
+                }
+            }
+        }
+        return $nearest
+    }
+    return {}
+}
+
+proc far_clock_rows {limit_um min_drive} {
+    set block [ord::get_db_block]
+    set limit [expr {$limit_um * [$block getDefUnits]}]
+    set straps {}
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5" || [$sbox getDX] > [$sbox getDY]} {
+                continue
+            }
+            lappend straps [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]]
+        }
+    }
+    set rows {}
+    foreach row_obj [$block getRows] {
+        set box [$row_obj getBBox]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+    set drive [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set strap [strap_distance $rows $straps $x [$box yMin]]
+        if {$strap eq "" || abs($x - [lindex $strap 0]) <= $limit} {
+            continue
+        }
+        regexp {x(\d+)} [[$inst getMaster] getName] -> strength
+        lassign $strap sx rx0 rx1
+        set side [expr {$x > $sx ? "east" : "west"}]
+        set key [list [$box yMin] $side [expr {int($side eq "east" ? $sx + $limit : $rx0)}] [expr {int($side eq "east" ? $rx1 : $sx - $limit)}]]
+        dict incr drive $key $strength
+    }
+    set found {}
+    dict for {key total} $drive {
+        if {$total >= $min_drive} {
+            lappend found $key
+        }
+    }
+    return $found
+}
+
+set keep_free {}
+set site_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+foreach row [far_clock_rows $channel_clock_buffer_reach $clock_far_drive] {
+    lassign $row y side x0 x1
+    puts [format "power recovery: row %.3f um kept free from %.3f to %.3f um while legalizing" \
+        [expr {$y / 1000.0}] [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}]]
+    lappend keep_free [odb::dbBlockage_create [ord::get_db_block] $x0 $y $x1 [expr {$y + $site_height}]]
+}
+
 # Smaller cells move their pins: legalize, fill again and route the nets
-# that lost their pins
+# that lost their pins and the cells that moved
 remove_fillers
 global_route -start_incremental
 detailed_placement
+foreach blockage $keep_free {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 set report [congestion_report recover_grt_congestion.rpt]
 global_route -end_incremental -congestion_report_file $report

@@ -115,3 +115,8 @@ set recovery_hold_margin 10
 # metrics kept their size (80 to 220 ps edges there), and the top's own
 # cells drew 1.26 mW more (run 17).
 set recovery_slew_cap 150
+# Clock buffers in a channel stretch: farthest from the stretch's VDD strap
+# (um, half the strap pitch), and their summed drive in one row beyond which
+# the recovery keeps that row's far part free
+set channel_clock_buffer_reach 2.7
+set clock_far_drive 16
