@@ -11,18 +11,18 @@ acs_tile,setup_slack_ns,0.013216
 acs_tile,synth_cells,11824
 acs_tile,timed_endpoints,9780
 acs_tile,wire_length_um,76225.1
-acs_tile_1g16,cell_area_um2,2647.35
+acs_tile_1g16,cell_area_um2,2594
 acs_tile_1g16,core_area_um2,3252.77
 acs_tile_1g16,die_area_um2,3459.46
 acs_tile_1g16,excepted_endpoints,0
 acs_tile_1g16,exceptions,2
-acs_tile_1g16,hold_slack_ns,0.004929
+acs_tile_1g16,hold_slack_ns,0.004694
 acs_tile_1g16,period_ns,0.86
-acs_tile_1g16,power_mw,20.7354
-acs_tile_1g16,setup_slack_ns,0.004741
+acs_tile_1g16,power_mw,20.1264
+acs_tile_1g16,setup_slack_ns,0.002441
 acs_tile_1g16,synth_cells,11824
 acs_tile_1g16,timed_endpoints,9780
-acs_tile_1g16,wire_length_um,81208.1
+acs_tile_1g16,wire_length_um,81385.4
 motueka_tsd,bench_cycles,3295
 motueka_tsd,bench_latency_cycles,267
 motueka_tsd,bench_steady_end_ns,2988.8
@@ -47,17 +47,18 @@ motueka_tsd_1g16,bench_latency_cycles,267
 motueka_tsd_1g16,bench_steady_end_ns,2703.4
 motueka_tsd_1g16,bench_steady_start_ns,502.7
 motueka_tsd_1g16,bench_steps_per_cycle,16
-motueka_tsd_1g16,cell_area_um2,3219
+motueka_tsd_1g16,cell_area_um2,2985.68
 motueka_tsd_1g16,core_area_um2,122225
 motueka_tsd_1g16,die_area_um2,123002
 motueka_tsd_1g16,excepted_endpoints,288
 motueka_tsd_1g16,exceptions,14
-motueka_tsd_1g16,hold_slack_ns,0.001218
+motueka_tsd_1g16,hold_slack_ns,0.008107
 motueka_tsd_1g16,max_delays_ns,0.86
 motueka_tsd_1g16,period_ns,0.86
-motueka_tsd_1g16,power_mw,445.323
-motueka_tsd_1g16,setup_slack_ns,0.027182
-motueka_tsd_1g16,synth_cells,11607
+motueka_tsd_1g16,power_mw,433.621
+motueka_tsd_1g16,power_mw_seven_copies,3035.35
+motueka_tsd_1g16,setup_slack_ns,0.034329
+motueka_tsd_1g16,synth_cells,11595
 motueka_tsd_1g16,throughput_gbaud_seven_copies,130.233
 motueka_tsd_1g16,timed_endpoints,44566
-motueka_tsd_1g16,wire_length_um,1.81565e+06
+motueka_tsd_1g16,wire_length_um,1.78757e+06
