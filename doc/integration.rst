@@ -288,6 +288,29 @@ strap's midpoint, so the top feeds every strap 1 um from there, and every
 4 um along it. *Motueka-TSD plan*, section Power, gives the budget by
 segment.
 
+A chip of 130 GBd takes eight copies of grade 1g05 or seven of grade 1g16
+(section Speed grade 1g16 below). Both draw the same within a chip's
+budget of 3,045 mW, with the SRAM estimates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Copies
+     - A copy, TT, workload
+     - Chip of 130 GBd
+     - Run
+   * - 1g05, 952 ps
+     - eight, 134.4 GBd
+     - 380.6 mW
+     - 3,045 mW
+     - 14 (the same in runs 16 and 17)
+   * - 1g16, 860 ps
+     - seven, 130.2 GBd
+     - 433.6 mW
+     - 3,035 mW
+     - 17
+
 SRAMs
 -----
 
@@ -632,25 +655,24 @@ Grade 1g16 runs ``core_clk`` at 860 ps (1.163 GHz), so seven copies serve
 130.2 GBd. It is built with ``GRADE=1g16`` into ``build/1g16``, and its
 hand-off folder, ``build/1g16/handoff``, holds the same 18 views with a
 manifest of its own. Everything above holds for it except what this section
-gives. Figures are from run 15, ``make signoff GRADE=1g16 THREADS=8
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit 2686b78, and the
-project's own checks on that build; run 16 signed the same layout off again
-from commit 1285d6a with the same figures.
+gives. Figures are from run 17, ``make signoff GRADE=1g16 THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit a42a79a, and the
+project's own checks on that build.
 
-The grade is signed off at both levels (run 16). Run 15 had left its top
-open on one run of the top testbench, whose fixed orphan count held only for
-core periods over about 0.93 ns (*Motueka-TSD design review*, row D12); the
-bench is fixed and that run passes at 860 ps.
+The grade is signed off at both levels (run 17). Its layout has a power
+recovery stage on each level's routed database, which gives cells with slack
+a smaller drive or a higher threshold voltage (run record 17); the views
+below are those of that layout.
 
 Outline, pins and power grid are those of grade 1g05, so one floorplan of a
 chip serves both grades. The tile's netlist is grade 1g05's too; its layout
-differs, with 15.6% of its cells in SLVT.
+differs, with 10.3% of its cells in SLVT and 46.2% in RVT.
 
 Clocks. ``fabric_clk`` and scan shift are unchanged. The tile alone has an
 insertion delay of 163.1 to 172.4 ps at SS (skew 9.3 ps) and 100.0 to
-107.3 ps at FF. Flat, the tiles' registers clock at 424 to 437 ps at SS, the
-top's at 348 to 377 ps and the SRAMs at 270 to 293 ps. Port registers lie
-within 13.3 ps of their mean at every corner, against 43 ps (5% of 860 ps).
+107.3 ps at FF. Flat, the tiles' registers clock at 419 to 436 ps at SS, the
+top's at 357 to 389 ps and the SRAMs at 263 to 287 ps. Port registers lie
+within 18.9 ps of their mean at every corner, against 43 ps (5% of 860 ps).
 The tiles' clock tree and the registers' trunks are routed on M6 and M7.
 
 Port budgets. The top's ports keep their budgets in picoseconds: symbols
@@ -669,19 +691,19 @@ Power and IR drop, TT, workload run of the testbench:
      - Grade 1g16
    * - Power of one copy, SRAM estimates included
      - 380.6 mW
-     - 445.3 mW
+     - 433.6 mW
    * - Power of one tile
      - 17.56 mW
-     - 20.74 mW
+     - 20.13 mW
    * - Chip of 130 GBd
      - eight copies, 3,045 mW
-     - seven copies, 3,117 mW
+     - seven copies, 3,035 mW
    * - Tile leakage at SS, 100 C (``make tile-leakage``)
      - 0.170 mW
-     - 0.349 mW
+     - 0.294 mW
    * - Static IR drop, top and tile
      - 1.82% and 0.24%
-     - 2.16% and 0.30%
+     - 2.09% and 0.29%
 
 The drop stays within the top's 2.5% and the tile's 0.5%, and their sum
 within 3%, on the same bump plan.
@@ -701,35 +723,38 @@ GRADE=1g16``, in picoseconds:
    * - SS
      - Loop
      - setup
-     - 49.7
-     - 48.5
-     - 16.0 (``pm_even_in``)
+     - 40.1
+     - 39.1
+     - 16.9 (``pm_even_in``)
    * - SS
      - Top to tile
      - hold
-     - 60.4
-     - 60.5
-     - 6.1 (``bm_in``)
+     - 77.7
+     - 77.8
+     - 2.2 (``scan_in``)
    * - FF
      - Loop
      - setup
-     - 356.8
-     - 355.7
-     - 10.9 (``pm_even_in``)
+     - 347.3
+     - 346.3
+     - 9.8 (``pm_even_in``)
    * - FF
      - Loop
      - hold
-     - 42.0
      - 42.2
-     - 3.7 (``pm_even_in``)
+     - 42.4
+     - 7.0 (``pm_even_in``)
    * - FF
      - Top to tile
      - hold
-     - 13.6
-     - 13.6
-     - 1.6 (``scan_in``)
+     - 16.3
+     - 16.3
+     - 2.0 (``scan_in``)
 
 An integrator timing the grade on the models alone keeps 20 ps of setup and
-7 ps of hold margin, up from 4 ps of hold in grade 1g05. The top's own
-sign-off reads +1.2 ps of hold at FF, so a chip that adds skew at the
-block's clock port should time it flat.
+7 ps of hold margin, up from 4 ps of hold in grade 1g05. The most optimistic
+hold pin, ``u_tile_1/pm_even_in[85]`` at FF, reads 7.00 ps, the margin
+itself, at a pin with 157 ps of hold slack flat; at the pins with the least
+hold the model and flat timing agree within 0.2 ps. The top's own sign-off
+reads +8.1 ps of hold at FF, so a chip that adds skew at the block's clock
+port should time it flat.

@@ -533,7 +533,8 @@ The measures, each judged at placement and global route (run record 15):
   its cells to SLVT, or without SLVT grew to 2,320 um2, 72% of the core.
   The layout flow sizes the cells and swaps to SLVT those of the paths that
   still miss, up to 24% of the tile's cells. The routed tile has 15.6% SLVT
-  and the top 10.6%, against 25%.
+  and the top 10.6%, against 25% (run 15); after power recovery, 10.3% and
+  10.0% (run 17).
 * Clock. The tiles' tree and the registers' tree above its leaves are routed
   on M6 and M7, whose resistance is the lowest below the supply layers. Left
   to M4 to M7, tile clock pins that the tree builder had balanced to 5 ps
@@ -548,6 +549,22 @@ The measures, each judged at placement and global route (run record 15):
   grade, set in its grade file, so that a change of the grade's netlist
   cannot move it, and the same pin map, so the top's floorplan, grid and bump
   plan serve both grades.
+* Power recovery. Seven copies of this grade must draw no more than eight
+  of the 952 ps grade, 3,045 mW, so at most 435.0 mW a copy; run 16 drew
+  445.3. A stage on each level's routed database (``6_recover``) takes the
+  cells with the most slack first and gives each a smaller drive, then a
+  higher threshold voltage, where every path through it keeps its margin at
+  SS on extracted parasitics, its edge stays within a cap, and the worst
+  setup and hold slack at both corners (hold in both modes) stay; then it
+  legalizes and routes the moved cells again. The tile keeps 3 ps, its
+  registers and clock gates, and its ports' worst paths within 8 ps of the
+  slack they had, since the loop crosses two tiles' ports. The top keeps
+  40 ps, which covers the 22 ps by which sign-off read the routed loop worse
+  than the flow, leaves the shuffle's hop repeaters as they are, and
+  repairs slew with the scan enable free. Where the register tree's buffers
+  gather far from a channel rail's strap, VDD or VSS, the stage moves them
+  towards it, since the channel below the BMU band starts at 1% of drop at
+  its strap. Run 17 drew 433.6 mW a copy (run record 17).
 
 The RTL is unchanged: no report showed a path that the layout could not
 bring within the period.

@@ -1,5 +1,102 @@
-Motueka-TSD release 1.2
+Motueka-TSD release 1.3
 =======================
+
+Release 1.3 recovers the power of speed grade 1g16. A 130 GBd chip takes
+eight copies of grade 1g05 or seven of grade 1g16; in release 1.2 the seven
+drew 3,117 mW against the eight's 3,045 mW. A power recovery stage on both
+levels' routed databases now gives cells with slack a smaller drive or a
+higher threshold voltage, so that a copy of grade 1g16 draws 433.6 mW at TT
+on the workload (445.3 mW in release 1.2) and seven copies 3,035 mW, within
+the 3,045 mW of eight copies of grade 1g05. Release 1.3 is built from commit
+a42a79a.
+
+Both grades are signed off at both levels (run 17). ``make signoff`` and
+``make signoff GRADE=1g16`` from clean checkouts of the release commit gave
+SIGNOFF PASS for the tile and the top of each grade, with every goal met,
+among them grade 1g16's ``power_mw_seven_copies``, and every check of the
+project's own passed. Grade 1g05 is release 1.1's layout: both levels' GDS
+(SHA-256 0752cf9e... and dc7f8686...), DEF and netlists are those of release
+1.1 byte for byte, with release 1.1's figures. Under the release bars
+(``--release``) grade 1g16's tile and top pass
+(``runs/excerpts/17_release.txt``); grade 1g05's release runs of runs 14 and
+16 stand, since nothing of it changed.
+
+What is new
+-----------
+
+* Grade 1g16's layout runs a power recovery stage after the last repair at
+  each level (``6_recover``). The tile gave 0.61 mW (20.74 to 20.13 mW a
+  tile, SLVT 15.6% to 10.3% of its cells) and the top's own cells 1.78 mW
+  (29.4 to 27.7 mW). The tile keeps its outline, pins and 64% floorplan
+  utilization; function, scan, the power grid and the floorplan are those of
+  release 1.2. *Motueka-TSD plan*, section Speed grade 0.860 ns, gives the
+  stage's rules, and run record 17 the breakdown, each attempt and the
+  figures before and after.
+* Where the register tree's buffers gather far from a channel rail's strap,
+  the recovery moves them towards it, which keeps the top's static drop at
+  2.09% against 2.5% (VSS 2.05%).
+* Grade 1g16's top limits take the power goal, seven copies at most 3,045
+  mW, which ``make check-grade-limits`` admits as one of the grade's lines.
+* ``make hop-slew`` reports the edges at the tiles' path metric inputs, and
+  ``scripts/power_breakdown.py`` tables a sign-off power report by part,
+  cell class and threshold voltage.
+
+Grade 1g16's figures, run 17, against release 1.2 (run 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power of a copy, TT, workload
+     - 445.3 mW
+     - 433.6 mW
+   * - Seven copies
+     - 3,117 mW
+     - 3,035 mW
+   * - Tile setup, hold (FF), sign-off
+     - +4.7 ps, +4.9 ps
+     - +2.4 ps, +4.7 ps
+   * - Top setup, hold (FF), sign-off
+     - +27.2 ps, +1.2 ps
+     - +34.3 ps, +8.1 ps
+   * - Flat loop setup (SS), hold (FF)
+     - +48.5 ps, +42.2 ps
+     - +39.1 ps, +42.4 ps
+   * - Static IR drop, top and tile
+     - 2.16%, 0.30%
+     - 2.09%, 0.29%
+   * - Tile leakage at SS
+     - 0.349 mW
+     - 0.294 mW
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff GRADE=1g16`` gather the same 18 views as
+release 1.1 (below) under ``build/handoff`` and ``build/1g16/handoff``, each
+with its manifest; run 17 gathered all 18 of grade 1g16. Grade 1g16's views
+are new, its tile's pins and outline unchanged; grade 1g05's views are
+release 1.1's.
+
+Known limits
+------------
+
+* Grade 1g16's margins are thinner after recovery: its tile has +2.4 ps of
+  setup in sign-off, and its tile model reads up to 16.9 ps optimistic in
+  setup and 7.00 ps in hold at one pin against flat timing, the hold figure
+  at the grade's margin. An integrator timing on the models alone keeps
+  20 ps of setup and 7 ps of hold for this grade.
+* Grade 1g16's global route ends with 83, 70, 70 and 72 gcell edges over the
+  adjusted capacity (the last after the recovery stage), each by one track,
+  and the detailed router finishes with no violation.
+* The power figures include the SRAMs' estimated power, 24.8 mW a copy,
+  and the SRAMs' typical-only views.
+* The limits of release 1.1 below hold for both grades.
+
+Release 1.2
+-----------
 
 Release 1.2 adds a speed grade to the trellis shaping decoder. Grade 1g16
 runs ``core_clk`` at 860 ps (1.163 GHz), so seven copies serve 130.2 GBd
@@ -28,8 +125,8 @@ review*, row D12). Every fork branch that drives the symbol port now ends
 with the input idle, a check at each join holds it so, and every run of the
 top bench passes at 0.800, 0.860, 0.952 and 1.100 ns (run record 16).
 
-What is new
------------
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The period and the loop's shares of each grade are set once in
   ``constraints/grade_*.sdc``, and each level's grade settings sit beside its
@@ -53,14 +150,14 @@ What is new
   core periods (``make test-periods``).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` and ``make handoff GRADE=1g16`` gather the same 18 views as
 release 1.1 (below) under ``build/handoff`` and ``build/1g16/handoff``, each
 with its manifest. The tile's pins and outline are the same in both grades.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Grade 1g16's top has +1.2 ps of hold at FF in its sign-off, and its tile
   model reads up to 6.07 ps optimistic in hold against flat timing; an

@@ -300,11 +300,22 @@ total in tracks. Area is the cell area, or the die for the top.
      - 0
      - 317.0 x 388 um
      - 1285d6a
+   * - 17
+     - both grades
+     - 1g16 power recovery; ``make signoff`` from clean checkouts,
+       ``--release`` on 1g16's tile and top
+     - 1g05 +17.2, 1g16 +34.3 (sign-off)
+     - 0
+     - 1g05 +6.2, 1g16 +8.1 (sign-off)
+     - 1g05 12, 10, 36; 1g16 83, 70, 70, 72
+     - 0
+     - 317.0 x 388 um
+     - a42a79a
 
 Records: ``01_tile_trial.rst``, ``02_top_trial.rst``, ``03_shuffle_grid.rst``,
 ``04_top_route.rst``, ``05_tile_route.rst``, ``06_clean_build.rst``, ``07_top_route.rst``, ``08_tile_signoff.rst``,
 ``09_tile_order.rst``, ``10_pm_low_bits.rst``, ``11_top_clock_route.rst``,
 ``12_top_signoff.rst``, ``13_power_grid.rst``, ``14_tap_master.rst``,
-``15_speed_grade.rst``, ``16_bench_fix.rst``. ``signoff.csv`` holds the
+``15_speed_grade.rst``, ``16_bench_fix.rst``, ``17_power_recovery.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, which the sign-off
 command compares with its next run.
