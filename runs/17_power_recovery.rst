@@ -392,6 +392,12 @@ to it:
 * Slow edges at the tiles' path metric inputs, which the tile's own power
   figure does not see.
 
+A clean-clone run of ``.ci/run`` with an empty ``HOME`` (``env -i``) passed
+every step in 13 min 54 s at commit 99eb0a8 (the release commit with this
+record and the documents), building and checking both grades; its builds
+gave the same GDS SHA-256 sums as run 17 at both levels of grade 1g16 and at
+grade 1g05's top.
+
 Not run: the top's DRC deck in the other windows of grade 1g16's new
 layout. It samples 250 of 1,248 windows a run, and the sign-off and release
 runs used the default draw, so they may have read the same 250; no further
