@@ -57,8 +57,11 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric_outside -max 250 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[16]}]
 
-# Asynchronous core reset. Its only loads are the reset synchronizer's first
-# stages, so it is bounded to one core period and has no hold check.
+# Asynchronous core reset. Its loads are the asynchronous clears of the core
+# reset synchronizer and of core_ready's hold flop in the fabric domain, whose
+# output reaches the slave only through two synchronizing flops. It is bounded
+# to one core period, up to those clears and through the hold flop to the
+# first synchronizing flop, and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

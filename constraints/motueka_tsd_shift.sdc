@@ -37,8 +37,8 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2500 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# Asynchronous core reset, bounded as in functional mode: its only loads are
-# the reset synchronizer's first stages, which stay off the chains.
+# Asynchronous core reset, bounded as in functional mode. The flops whose
+# clears it drives stay off the chains.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -1,6 +1,6 @@
 {
   "top": "motueka_tsd",
-  "files": ["rtl/acs_unit.v", "rtl/clock_gate.v", "rtl/acs_tile.v", "rtl/sync_2ff.v", "rtl/reset_sync.v",
+  "files": ["rtl/acs_unit.v", "rtl/clock_gate.v", "rtl/acs_tile.v", "rtl/sync_2ff.v", "rtl/reset_sync.v", "rtl/ready_sync.v",
             "rtl/sram_256x128.v", "rtl/sram_256x32.v", "rtl/bmu.v", "rtl/survivor_bank.v", "rtl/traceback.v",
             "rtl/reorder.v", "rtl/sym_input.v", "rtl/ahb_regs.v", "rtl/motueka_tsd.v"],
   "inc": [],

@@ -2,8 +2,8 @@
 // CTRL and STATUS complete with no wait state. Counter reads and clears are
 // passed to the core through a four-phase request and acknowledge handshake,
 // with wait states until the acknowledge returns. A counter access gets an
-// ERROR if the core is not ready in its address phase or leaves reset before
-// the access completes.
+// ERROR if the core is not ready in its address phase or core_ready falls
+// before the access completes. core_ready comes synchronized to clk.
 module ahb_regs (
   input  wire        clk,
   input  wire        rst_n,
@@ -83,11 +83,16 @@ module ahb_regs (
 
   wire can_request = ~acknowledge_sync & (settle_count == 3'd0);
 
-  // Transfer state
+  // Transfer state. The core reads count_clear and count_select with a
+  // request and has no flop of its own for them, so they change only at the
+  // edge that raises count_request, and a fabric reset leaves them alone: a
+  // request abandoned by the reset may still be acted on. can_request holds
+  // the next request back until the last one has settled.
   reg [2:0]  state;
   reg [1:0]  read_kind;
   reg        ctrl_write;
   reg        ready_at_address;
+  reg        want_select;
   reg [15:0] read_data;
 
   wire accepting = (state == IDLE) | (state == FINISH) | (state == ERROR_LAST);
@@ -98,9 +103,8 @@ module ahb_regs (
       read_kind <= READ_NONE;
       ctrl_write <= 1'b0;
       ready_at_address <= 1'b0;
+      want_select <= 1'b0;
       count_request <= 1'b0;
-      count_clear <= 1'b0;
-      count_select <= 1'b0;
     end else begin
       case (state)
         IDLE, FINISH, ERROR_LAST: begin
@@ -114,8 +118,11 @@ module ahb_regs (
             state <= CLEAR_DATA;
           end else if (take && !hwrite && at_counter) begin
             read_kind <= READ_COUNTER;
-            count_clear <= 1'b0;
-            count_select <= at_orphan;
+            want_select <= at_orphan;
+            if (can_request) begin
+              count_clear <= 1'b0;
+              count_select <= at_orphan;
+            end
             count_request <= can_request;
             state <= can_request ? REQUEST : SETTLE;
           end else if (take && !hwrite && at_ctrl) begin
@@ -133,7 +140,9 @@ module ahb_regs (
           end else if (!core_ready || !ready_at_address) begin
             state <= ERROR_FIRST;
           end else begin
-            count_clear <= 1'b1;
+            if (can_request) begin
+              count_clear <= 1'b1;
+            end
             count_request <= can_request;
             state <= can_request ? REQUEST : SETTLE;
           end
@@ -143,6 +152,8 @@ module ahb_regs (
           if (!core_ready) begin
             state <= ERROR_FIRST;
           end else if (can_request) begin
+            count_clear <= (read_kind != READ_COUNTER);
+            count_select <= want_select;
             count_request <= 1'b1;
             state <= REQUEST;
           end

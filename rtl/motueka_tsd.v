@@ -83,7 +83,9 @@ module motueka_tsd #(
     end
   endfunction
 
-  // Resets. core_ready is the fabric domain's view of the core reset.
+  // Resets. core_ready is the fabric domain's view of the core reset: every
+  // core reset pulse makes it fall, and both of its edges are synchronized to
+  // fabric_clk, so the slave and STATUS take it as a fabric signal.
   wire core_reset_n;
   wire core_ready;
 
@@ -93,10 +95,10 @@ module motueka_tsd #(
     .sync_rst_n  (core_reset_n)
   );
 
-  reset_sync u_core_ready (
+  ready_sync u_core_ready (
     .clk         (fabric_clk),
     .async_rst_n (core_rst_n),
-    .sync_rst_n  (core_ready)
+    .ready       (core_ready)
   );
 
   // Registers

@@ -37,19 +37,28 @@ module sym_input #(
   output wire               bank_bypass
 );
 
-  // Ignore window after reset. The synchronized reset releases at edge 2,
+  // Ignore windows after reset. The synchronized reset releases at edge 2,
   // and five more edges give the control pair time to load, so the first
-  // symbol taken is the one sampled at edge 8.
-  reg [2:0] warmup_count;
+  // symbol taken is the one sampled at edge 8. A counter request is first
+  // taken at edge 19, by when the fabric side has withdrawn any request that
+  // it raised before it saw the reset, however short the reset pulse.
+  reg [4:0] warmup_count;
   reg       accepting;
+  reg       requests_open;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      warmup_count <= 3'd0;
+      warmup_count <= 5'd0;
       accepting <= 1'b0;
-    end else if (!accepting) begin
-      warmup_count <= warmup_count + 3'd1;
-      accepting <= (warmup_count == 3'd4);
+      requests_open <= 1'b0;
+    end else if (!requests_open) begin
+      warmup_count <= warmup_count + 5'd1;
+      if (warmup_count == 5'd4) begin
+        accepting <= 1'b1;
+      end
+      if (warmup_count == 5'd15) begin
+        requests_open <= 1'b1;
+      end
     end
   end
 
@@ -181,9 +190,9 @@ module sym_input #(
   assign bank_enable = enable_delay[3];
   assign bank_bypass = bypass_delay[3];
 
-  // Counter handshake, core side (four-phase). Requests wait for the ignore
-  // window, by which time a request left over from before a core reset has
-  // been withdrawn by the fabric side.
+  // Counter handshake, core side (four-phase). Requests wait for their
+  // ignore window, by which time a request left over from before a core reset
+  // has been withdrawn by the fabric side.
   wire request_sync;
 
   sync_2ff u_request_sync (
@@ -193,7 +202,7 @@ module sym_input #(
     .q     (request_sync)
   );
 
-  wire request_new = accepting & request_sync & ~count_acknowledge;
+  wire request_new = requests_open & request_sync & ~count_acknowledge;
   wire clear_now = request_new & count_clear;
 
   always @(posedge clk) begin

@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 
 # Scan flops. SDFH keeps the name, clock, data and inverted output of the
 # mapped DFFHQN and takes SE from scan_en; SI is stitched after placement.
-# The reset synchronizers map to DFFASRHQN and stay off the chains.
+# Flops with an asynchronous clear (the core reset synchronizer and the flop
+# that holds a core reset for core_ready) map to DFFASRHQN and stay off the
+# chains.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {

@@ -4,7 +4,7 @@ TOP_DIR := $(GRADE_BUILD)/motueka_tsd
 TOP_FLOW := flow/motueka_tsd
 # The grade's model margins (model-timing) and routed stage (TOP_ROUTED)
 include $(TOP_FLOW)/grade_$(GRADE).mk
-TOP_RTL := rtl/clock_gate.v rtl/sync_2ff.v rtl/reset_sync.v rtl/sram_256x128.v rtl/sram_256x32.v \
+TOP_RTL := rtl/clock_gate.v rtl/sync_2ff.v rtl/reset_sync.v rtl/ready_sync.v rtl/sram_256x128.v rtl/sram_256x32.v \
   rtl/bmu.v rtl/survivor_bank.v rtl/traceback.v rtl/reorder.v rtl/sym_input.v rtl/ahb_regs.v \
   rtl/motueka_tsd.v
 TOP_SDC := constraints/motueka_tsd_func.sdc
@@ -16,8 +16,9 @@ TOP_TILE_SCAN := $(TILE_DIR)/reports/scan_chains.rpt
 TOP_COMMON := $(TOP_FLOW)/kit.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/grade_$(GRADE).tcl $(TOP_FLOW)/tile_order.tcl $(TOP_SDC_ALL) \
   $(PNR_HOOKS)
 
-# The reset synchronizers assert asynchronously, so the top keeps the
-# asynchronous reset flops that the shared list leaves out.
+# The core reset synchronizer and core_ready's hold flop clear
+# asynchronously, so the top keeps the asynchronous reset flops that the
+# shared list leaves out.
 TOP_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) \
