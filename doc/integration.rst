@@ -150,15 +150,15 @@ Resets
      - What it does alone
    * - ``core_rst_n``
      - South edge, M5, x = 155.5 um
-     - Active low, asynchronous assertion, released through a reset
-       synchronizer on each clock
+     - Active low, asynchronous, at least 500 ps. Released through a reset
+       synchronizer in the core, and seen by the slave as ``core_ready``
      - Loses every frame in flight, clears both counters and holds
        ``lab_valid`` and ``lab_data`` low until a new frame completes.
        ``CTRL`` keeps its value. The core is released at the second
        ``core_clk`` edge after the port rises, ignores symbols at edges 1 to
-       7 and takes the symbol at edge 8. ``STATUS.core_ready`` rises at the
-       second ``fabric_clk`` edge, and counter reads and clears get ERROR
-       until then.
+       7 and takes the symbol at edge 8. Counter reads and clears get ERROR
+       while ``STATUS.core_ready`` is 0 (*Motueka-TSD interface*, section
+       Resets of one domain, gives its edges).
    * - ``fabric_rst_n``
      - North edge, M5, x = 158.8 um
      - AHB-Lite HRESETn, active low, asserted and released on a
@@ -168,8 +168,9 @@ Resets
        enable and bypass, and the counters keep their values. A transfer
        whose address phase is in the first cycle after release is taken.
 
-``core_rst_n`` may be asserted at any time. Its path to the synchronizers is
-held to one core period, and it has no hold check. Software should read
+``core_rst_n`` may be asserted at any time. Its paths to the core's reset
+synchronizer and to the hold flop in front of ``core_ready``'s synchronizer
+are held to one core period, and it has no hold check. Software should read
 ``STATUS.core_ready`` before it reads the error counters. While the core is
 in reset the AHB-Lite slave keeps answering, as *Motueka-TSD interface*,
 section Counter access time, describes.

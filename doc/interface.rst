@@ -24,9 +24,9 @@ Clocks and resets
      - Datapath clock, 952 ps (1.05 GHz) in functional mode, 5 ns in scan shift.
    * - ``core_rst_n``
      - in
-     - Core reset, active low, asynchronous. A reset synchronizer inside the
-       block releases the core logic two ``core_clk`` edges after the port
-       rises.
+     - Core reset, active low, asynchronous, at least 500 ps long. A reset
+       synchronizer inside the block releases the core logic two
+       ``core_clk`` edges after the port rises.
    * - ``fabric_clk``
      - in
      - AHB-Lite clock, 2.5 ns (400 MHz), asynchronous to ``core_clk``.
@@ -291,7 +291,7 @@ These transfers get an ERROR response and change nothing:
 * a write to ``STATUS``, ``SHORT_FRAMES`` or ``ORPHAN_STEPS``;
 * a read of a counter, or a write of 1 to ``COUNT_CLEAR``, while
   ``core_ready`` is 0 in its address phase, or when ``core_ready`` falls
-  before the transfer has completed.
+  before the transfer has completed (see Core reset during an access).
 
 ``CTRL``, ``STATUS`` and a read of ``COUNT_CLEAR`` complete with no wait
 state. A ``CTRL`` write takes effect at the end of its data phase, so a read in
@@ -363,8 +363,7 @@ later, which gives the 12 cycles of the busy case.
 In the simulator, with no delay on the crossings, the testbench's ``resets``
 run sees at most 5 wait states with the handshake idle and 8 without.
 
-The next table gives what the bus sees while the core is in reset
-(``core_ready`` is 0).
+The next table gives what the bus sees while ``core_ready`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -379,22 +378,50 @@ The next table gives what the bus sees while the core is in reset
        ``ahb_hresp`` high and then one with both high
    * - ``COUNT_CLEAR`` write
      - One OKAY wait state, then OKAY for a 0 or ERROR for a 1
-   * - Counter read or clear already waiting when ``core_rst_n`` falls
-     - No wait state in a cycle that starts three fabric periods or more
-       after the fall. The transfer ends with ERROR, unless it had already
-       reached its last cycle with OKAY.
+   * - Counter read or clear already waiting when ``core_ready`` falls
+     - See Core reset during an access
 
 ``ahb_hrdata`` is 0 in all of these cycles except the last cycle of an OKAY
 read of ``CTRL`` or ``STATUS``. Once ``core_rst_n`` is released,
-``core_ready`` rises at the second fabric edge, and the next counter read
+``core_ready`` rises at the third fabric edge, and the next counter read
 waits for the handshake to settle within the bounds above and returns the
-counts since the reset. A request that was waiting when the core entered
-reset is withdrawn and has no effect after it.
+counts since the reset.
 
-The testbench holds every counter read and clear to these bounds, and to no
-wait state three fabric periods after ``core_rst_n`` falls. Its
-``resets`` run drops a core reset into each of the first eight cycles of a
-read or clear and then reads the counters at the idle bound.
+Core reset during an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter read or ``COUNT_CLEAR`` write of 1 that has not completed by the
+first ``fabric_clk`` edge that samples ``core_ready`` at 0 ends with ERROR.
+That edge starts the first of the two ERROR cycles, so no wait state follows
+it, and the slave withdraws the transfer's request at the same edge. The
+request then has no effect after the reset, for every pulse of
+``core_rst_n``. A transfer that completed with OKAY at an earlier edge has
+taken effect, and a clear whose request the core took before its reset has
+cleared the counters, which the reset clears anyway.
+
+The core takes a counter request only from edge 19 after ``core_rst_n``
+rises, which is what keeps a withdrawn request from acting. The slave can
+raise a request up to the edge at which ``core_ready`` falls. That edge is at
+most 952 ps plus three fabric periods after ``core_rst_n`` falls, allowing
+for the port's path and a synchronizer stage that resolves late, and the
+withdrawal follows one fabric period later. The withdrawal reaches the core
+within one core period and passes its synchronizer within four more, so the
+core sees the request low from 4 x 2.5 ns + 6 core periods after the fall.
+Edge 19 comes more than 18 core periods after the rise, and so more than
+0.5 ns + 18 core periods after the fall, which is later for core periods of
+0.80 ns and more. The window costs no access time. The slave raises no new
+request until ``core_ready`` has risen and four more edges have passed, at
+least seven fabric periods (17.5 ns) after the release, and edge 19 comes at
+most 20 core periods after the release. For core periods up to 1.16 ns the
+core therefore takes a new request no later than the derivation in Counter
+access time allows, and the bounds there hold.
+
+In the testbench, with no delay on ``core_rst_n``, the first edge that samples
+``core_ready`` at 0 is at most three fabric periods after ``core_rst_n``
+falls, and the testbench holds every counter read and clear to no wait state
+from then on. Its ``resets`` run drops a core reset into each of the first
+eight cycles of a read or clear and then reads the counters at the idle
+bound.
 
 Enable and bypass
 ~~~~~~~~~~~~~~~~~
@@ -429,9 +456,12 @@ Resets of one domain
   and the outputs go to ``lab_valid = 0`` and ``lab_data = 0`` and stay there
   until a new frame has completed. ``CTRL`` keeps its value, and the first
   frame after the reset uses it. Counter reads and clears get ERROR while
-  ``core_ready`` is 0. ``core_ready`` falls within two fabric cycles of
-  ``core_rst_n`` falling, and rises at the second rising edge of
-  ``fabric_clk`` after ``core_rst_n`` rises.
+  ``core_ready`` is 0. ``core_ready`` changes only just after a rising edge
+  of ``fabric_clk``. It falls at the second edge after ``core_rst_n`` falls,
+  or the third where the fall arrives inside a synchronizer stage's setup
+  window, and every pulse of ``core_rst_n`` makes it fall. It rises at the
+  third edge after ``core_rst_n`` rises, so it stays 0 for at least one
+  fabric cycle.
 * ``fabric_rst_n`` alone: ``CTRL`` returns to 0 and any pending counter
   access is dropped without a response (the bus is in reset). The core keeps
   decoding the frame in flight with its sampled enable and bypass, and later

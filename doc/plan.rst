@@ -209,7 +209,11 @@ Clock           func    shift  Drives
 The clocks are asynchronous. Enable and bypass cross to the core as levels,
 each through a two-flop synchronizer, and the core takes a new pair only after
 it has been steady for two core cycles. Counter reads and clears use a
-request and acknowledge handshake with a snapshot. Every crossing is
+request and acknowledge handshake with a snapshot. The core reads the clear
+and select bits with a request and has no flop of its own for them, so the
+slave changes them only at the edge that raises the request, and its fabric
+reset leaves them alone. A request that a fabric reset abandons can still act,
+and the pair then holds until the handshake has settled. Every crossing is
 constrained to one core period.
 
 Flops reset synchronously, because ASAP7 has no scan flop with an asynchronous
@@ -220,8 +224,19 @@ edge 8, and the first frame uses the register's values. ``fabric_rst_n`` is
 HRESETn, released synchronously to ``fabric_clk``, so the AHB-Lite slave takes
 it as an ordinary synchronous input and accepts a transfer in the first cycle
 after release. The core never sees ``fabric_rst_n`` and follows ``CTRL``
-through the enable and bypass synchronizers. ``core_ready`` is the core reset
-passed through a second reset synchronizer on ``fabric_clk``.
+through the enable and bypass synchronizers.
+
+``core_ready`` is the core reset as the slave sees it. ``core_rst_n`` clears
+a hold flop on ``fabric_clk`` at once, and the flop loads 1 again at the first
+edge after the release, so even a pulse between two fabric edges is kept.
+Both edges of the hold flop then pass a two-flop synchronizer, so
+``core_ready`` falls two fabric edges after the reset and rises three after
+the release, and the slave, ``STATUS`` and the read data only ever see it
+change just after a fabric edge. The slave withdraws a waiting request at the
+first edge that samples ``core_ready`` at 0. Because that can come later than
+a short core reset's release, the core takes counter requests only from edge
+19 after the release, by when a withdrawn request has been seen low (see
+*Motueka-TSD interface*, section Core reset during an access).
 
 A core reset alone loses the frames in flight, clears the counters and holds
 the outputs low until a new frame completes, while ``CTRL`` keeps its value.

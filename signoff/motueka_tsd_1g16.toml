@@ -70,7 +70,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, released through the two-flop reset synchronizers of each clock"
+reason = "asynchronous core reset, released through the core's two-flop reset synchronizer; in the fabric domain it clears core_ready's hold flop, whose fall and rise both pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,7 +85,7 @@ reason = "four-phase request and acknowledge of the counter handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_input.count_snapshot", "u_regs.count_clear", "u_regs.count_select"]
-reason = "held while the synchronized request or acknowledge is high"
+reason = "the snapshot is held from the acknowledge until the next request; the clear and select bits change only at the edge that raises the request, and a fabric reset leaves them, so they hold until the handshake has settled"
 
 # Scan is added by the layout flow and compared in functional mode
 [[inserted]]
