@@ -111,6 +111,45 @@ check-reset-x:
 	  echo "FAIL check-reset-x (exit $$status, $$log)"; exit 1; \
 	fi
 
+# Counter pair hold across fabric resets, four-state, at three core periods.
+# COUNT_HOLD_RTL points the check at another copy of the RTL folder, to show
+# that it fails on the RTL from before the pair was held.
+COUNT_HOLD_RTL ?= rtl
+COUNT_HOLD_DIR := $(SIM_DIR)/count_hold
+COUNT_HOLD_PERIODS ?= 0.800 0.952 1.100
+COUNT_HOLD_FILES = $(patsubst rtl/%,$(COUNT_HOLD_RTL)/%,$(call sim_json,motueka_tsd,print(" ".join(d["files"]))))
+
+.PHONY: check-count-hold
+
+check-count-hold:
+	@mkdir -p $(COUNT_HOLD_DIR)
+	@test -n "$(COUNT_HOLD_FILES)" || { echo "no RTL files from $(SIM_DESIGN_DIR)/motueka_tsd.json"; exit 1; }
+	@for file in $(COUNT_HOLD_FILES) tb/tb_count_hold.sv; do \
+	  test -f $$file || { echo "FAIL check-count-hold: $$file is missing"; exit 1; }; \
+	done
+	@passed=0; failed=0; \
+	for period in $(COUNT_HOLD_PERIODS); do \
+	  log=$(COUNT_HOLD_DIR)/period_$$period.log; start=$$(date +%s%N); \
+	  timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) --top tb_count_hold \
+	    $(COUNT_HOLD_FILES) tb/tb_count_hold.sv $(SIM_MODELS) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	  grep -E '^FAIL' $$log | head -n 20; \
+	  echo "period $$period ns: $${summary:-no summary in $$log} ($$millis ms)"; \
+	  if [ $$status -eq 0 ] && echo "$$summary" | grep -qE '^[1-9][0-9]* passed, 0 failed$$' \
+	    && [ "$$(tail -n 1 $$log)" = "COUNT HOLD PASS" ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL period $$period ns (exit $$status, $$log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	if [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then \
+	  echo "PASS check-count-hold"; \
+	else \
+	  echo "FAIL check-count-hold"; exit 1; \
+	fi
+
 # Scan shift of the routed tile netlist, four-state, with the kit's cell
 # models and no timing. SCAN_TILE_NETLIST points the check at another copy.
 # Spare flops (spare_*) are in no chain, so they leave the count that the
