@@ -43,7 +43,7 @@ signoff: tile top
 	status=0; \
 	signoff run signoff/acs_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/motueka_tsd$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k equiv check-floorplan check-scan-tile check-scan-top check-reset-x flat-timing clock-report \
+	$(MAKE) -k equiv check-floorplan check-scan-tile check-scan-top check-reset-x check-count-hold flat-timing clock-report \
 	  model-timing check-grade-limits || status=1; \
 	$(PYTHON) scripts/flow_gate.py --build $(GRADE_BUILD) --grade $(GRADE) $(FLOW_GATE_RECOVER) || status=1; \
 	exit $$status
