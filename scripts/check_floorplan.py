@@ -5,7 +5,7 @@ Reads the placed DEF of each level, the LEF views it needs for sizes and the
 flow's own settings with the speed grade's, and prints one line per check.
 The spare cells are checked in every stage DEF that the grade's flow writes,
 from placement on, against the level's plan and the placed layout. A
-failing check that signoff/pending lists under its key (floorplan-LEVEL-CHECK,
+failing check that tb/pending lists under its key (floorplan-LEVEL-CHECK,
 LEVEL_GRADE for a grade other than 1g05) is reported as pending; any other
 failure makes the exit status 1.
 """
@@ -896,7 +896,7 @@ def main():
     parser.add_argument("--build", default="build", help="the grade's build folder, under the root")
     parser.add_argument("--grade", default=BASE_GRADE)
     parser.add_argument("--level", choices=["acs_tile", "motueka_tsd", "all"], default="all")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     report = Report(pending_keys(os.path.join(args.root, args.pending)))

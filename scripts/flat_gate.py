@@ -172,7 +172,7 @@ def main():
                         help="check the clock report of these levels (tile, flat) in place of flat timing")
     parser.add_argument("--level", default="motueka_tsd",
                         help="level in the keys, flat-LEVEL-ITEM; LEVEL_GRADE for a grade other than 1g05")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     report = Report(pending_keys(args.pending))

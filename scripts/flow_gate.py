@@ -5,7 +5,7 @@ Reads the flow's own summary reports: slack at the slow and fast corners,
 router violations and the final checks, and with --recover those of the
 power recovery stage too, and the spare cells of the placed and the final
 layouts. Global-route overflow stops the tile's flow
-itself. A miss that signoff/pending lists under its key (flow-LEVEL-ITEM,
+itself. A miss that tb/pending lists under its key (flow-LEVEL-ITEM,
 LEVEL_GRADE for a grade other than 1g05) is reported as pending.
 """
 import argparse
@@ -148,7 +148,7 @@ def main():
     parser.add_argument("--build", default="build", help="the grade's build folder, under the root")
     parser.add_argument("--grade", default=BASE_GRADE)
     parser.add_argument("--level", choices=["acs_tile", "motueka_tsd", "all"], default="all")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--recover", action="store_true",
                         help="the grade's layouts pass through the power recovery stage (6_recover)")
     args = parser.parse_args()

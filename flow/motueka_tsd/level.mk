@@ -242,7 +242,7 @@ $(TOP_DIR)/reports/gds_check.rpt: $(TOP_DIR)/6_final.gds scripts/check_gds.py sc
 # tile's SPEF on every copy (read_spef -path) and the top's own SPEF, one
 # corner and mode a session (scripts/flat_timing.tcl), then the gate
 # (scripts/flat_gate.py): a missing input, a missing or unparsed report, or a
-# negative slack that signoff/pending does not list (flat-motueka_tsd-ITEM, or
+# negative slack that tb/pending does not list (flat-motueka_tsd-ITEM, or
 # flat-motueka_tsd_GRADE-ITEM for a grade other than 1g05)
 # fails. The top's views come from its routed build; a % in a SPEF or Liberty
 # path stands for the corner (ss, tt, ff).
@@ -260,7 +260,7 @@ FLAT_CORNERS ?= ss ff
 FLAT_MODES ?= func shift
 CLOCK_CORNERS ?= ss ff
 CLOCK_MODES ?= func
-FLAT_PENDING ?= signoff/pending
+FLAT_PENDING ?= tb/pending
 
 FLAT_ENV = FLAT_LIBS_SS="$(KIT_LIBS_SS)" FLAT_LIBS_TT="$(KIT_LIBS_TT)" FLAT_LIBS_FF="$(KIT_LIBS_FF)" \
   FLAT_SRAM_LIBS="$(KIT_FAKERAM_LIBS)" FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
