@@ -125,7 +125,9 @@ Clocks
 The two clocks are asynchronous. Every path between them ends in a two-flop
 synchronizer or in data that a synchronized handshake holds steady, and each
 is constrained to one core period, so the chip may deliver them with any
-phase and any relative drift.
+phase and any relative drift. The block works with ``core_clk`` from 0.8 to
+1.1 ns and ``fabric_clk`` at 2.5 ns, and 5 ns on both in shift. Other clocks
+are not supported.
 
 The chip's clock tree delivers each clock to its pin, and the block's own
 trees take it from there. At the slow corner, the mean insertion delay to
@@ -165,8 +167,9 @@ Resets
        ``fabric_clk`` edge
      - Clears ``CTRL`` and drops a pending counter access without a
        response. The core finishes the frame in flight with its sampled
-       enable and bypass, and the counters keep their values. A transfer
-       whose address phase is in the first cycle after release is taken.
+       enable and bypass, and the counters keep their values. A clear
+       already passed to the core may still act. A transfer whose address
+       phase is in the first cycle after release is taken.
 
 ``core_rst_n`` may be asserted at any time. Its paths to the core's reset
 synchronizer and to the hold flop in front of ``core_ready``'s synchronizer

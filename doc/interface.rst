@@ -35,6 +35,10 @@ Clocks and resets
      - AHB-Lite HRESETn, active low, asserted and released synchronously to
        ``fabric_clk`` and timed like the other AHB-Lite inputs.
 
+The function and the access bounds below hold for ``core_clk`` from 0.8 to
+1.1 ns with ``fabric_clk`` at 2.5 ns, and 5 ns on both in shift, with any
+phase between the clocks. Other clocks are not supported.
+
 Cycle numbering. In this document, "edge n" is a rising edge of ``core_clk``.
 An input is sampled at an edge, and an output that is "driven from edge n"
 changes just after edge n and is sampled by the receiver at edge n+1. The
@@ -107,7 +111,9 @@ A frame is 256 valid steps. Steps need not be in consecutive cycles, and
 After ``core_rst_n`` rises, symbols sampled at edges 1 to 7 are ignored and not
 counted. The symbol sampled at edge 8 is the first that the block takes.
 By then the core has loaded the enable and bypass values from the register
-``CTRL``, so the first frame after a core reset uses the register's values.
+``CTRL``, so the first frame after a core reset uses the value that ``CTRL``
+holds when ``core_rst_n`` rises. A later write follows the rule of Enable and
+bypass.
 
 Label output (east edge)
 ------------------------
@@ -241,8 +247,9 @@ AHB-Lite (north edge)
 A transfer is taken in a cycle with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` all high. An ERROR takes the usual two cycles: the first
 with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with both high.
-While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
-no transfer is taken. A transfer whose address phase is in the first cycle
+From the first ``fabric_clk`` edge that samples ``fabric_rst_n`` low until the
+edge that samples it high, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no
+transfer is taken. A transfer whose address phase is in the first cycle
 after ``fabric_rst_n`` rises is taken normally.
 
 Registers
@@ -266,18 +273,20 @@ Registers
      - read
      - 0
      - Bit 0 ``core_ready``: the core is out of reset, as seen from the
-       fabric clock.
+       fabric clock. A read returns ``core_ready`` as it is in the read's
+       data phase. Other bits read 0.
    * - 0x008
      - ``SHORT_FRAMES``
      - read
      - 0
      - Bits 15:0, frames dropped because a frame start came before step 255.
-       Saturates at 65,535.
+       Saturates at 65,535. Other bits read 0.
    * - 0x00C
      - ``ORPHAN_STEPS``
      - read
      - 0
      - Bits 15:0, valid steps dropped outside a frame. Saturates at 65,535.
+       Other bits read 0.
    * - 0x010
      - ``COUNT_CLEAR``
      - write, read as 0
@@ -293,6 +302,10 @@ These transfers get an ERROR response and change nothing:
   ``core_ready`` is 0 in its address phase, or when ``core_ready`` falls
   before the transfer has completed (see Core reset during an access).
 
+A transfer to another address or of another size, a write to a read-only
+register and a counter read while ``core_ready`` is 0 in its address phase
+answer with the two ERROR cycles at once.
+
 ``CTRL``, ``STATUS`` and a read of ``COUNT_CLEAR`` complete with no wait
 state. A ``CTRL`` write takes effect at the end of its data phase, so a read in
 the next transfer returns the new value. A write to ``COUNT_CLEAR`` always
@@ -305,16 +318,19 @@ four-phase request and acknowledge handshake, with a two-flop synchronizer at
 each end, and insert wait states until it completes (see Counter access time
 below). A read returns a snapshot taken in one core cycle, so
 ``SHORT_FRAMES`` and ``ORPHAN_STEPS`` read back to back come from different
-snapshots. A clear completes once the core has cleared both counters. When a
-counter event and a clear fall in the same core cycle, the clear wins and that
-event is not counted.
+snapshots. A clear completes once the core has cleared both counters. An
+orphan step or a dropped frame is counted at the ``core_clk`` edge after the
+one that samples its symbol, and a clear acts at one ``core_clk`` edge
+between its address phase and the end of its transfer. When a counter event
+and a clear fall in the same core cycle, the clear wins and that event is not
+counted.
 
 Counter access time
 ~~~~~~~~~~~~~~~~~~~
 
-A bus master sets its time-out from the worst case, so here are the bounds at
-the specified clocks, ``fabric_clk`` at 2.5 ns and ``core_clk`` at 952 ps,
-for any phase between the two. A data phase counts from the cycle after the
+A bus master sets its time-out from the worst case, so here are the bounds
+for ``fabric_clk`` at 2.5 ns and ``core_clk`` anywhere from 0.8 to 1.1 ns,
+with any phase between the two. A data phase counts from the cycle after the
 address phase up to and including the cycle in which ``ahb_hreadyout`` is
 high.
 
@@ -338,10 +354,10 @@ high.
      - 13 cycles, 32.5 ns
 
 So ``ahb_hreadyout`` is never low for more than 12 cycles in a row. The
-handshake is idle when the address phase comes at least five fabric cycles
-after the end of the last counter read or clear, after the rise of
-``core_ready`` and after the first ``fabric_clk`` edge with ``fabric_rst_n``
-high.
+handshake is idle when the address phase is sampled at least five
+``fabric_clk`` edges after the edge that ends the last counter read or clear,
+after the edge at which ``core_ready`` rises and after the first edge that
+samples ``fabric_rst_n`` high.
 Until then, the acknowledge of the last handshake may still be on its way
 back to zero, and a new request waits for it.
 
@@ -349,14 +365,13 @@ The bounds come from counting clock edges. The constraints let each crossing
 take up to one core period, and a two-flop synchronizer passes a change at
 the second or third edge of its own clock after the change arrives. The
 request leaves the fabric side at the end of the address phase and reaches
-the core within 952 ps. Its synchronizer passes it within three more core
-periods, and the core registers the acknowledge one period after that. The
-acknowledge then takes up to 952 ps back, so it arrives at most
-6 x 952 = 5,712 ps after the address phase, inside the third fabric cycle.
-The fabric synchronizer passes it by the fifth fabric edge after the address
-phase, the
-slave leaves its wait states at the sixth, and the data phase ends at the
-seventh. A clear spends one more cycle seeing its data first. A request
+the core within one core period. Its synchronizer passes it within three more
+core periods, and the core registers the acknowledge one period after that.
+The acknowledge then takes up to one core period back, so it arrives at most
+six core periods after the address phase (5,712 ps at 952 ps, 6,600 ps at
+1.1 ns), inside the third fabric cycle. The fabric synchronizer passes it by
+the fifth fabric edge after the address phase, the slave leaves its wait
+states at the sixth, and the data phase ends at the seventh. A clear spends one more cycle seeing its data first. A request
 that must wait for the last acknowledge to fall starts up to five cycles
 later, which gives the 12 cycles of the busy case.
 
@@ -429,7 +444,9 @@ Enable and bypass
 The two ``CTRL`` bits cross into the core together. The core takes a new pair
 once it has been steady for two core cycles, so a write of both bits can never
 be seen half done. A frame whose step 0 is sampled 12 or more core cycles after
-the ``CTRL`` write completes uses the new pair. A frame that starts earlier
+the ``CTRL`` write completes uses the new pair, counted from the
+``fabric_clk`` edge that ends the write's data phase to the ``core_clk`` edge
+that samples step 0. A frame that starts earlier
 uses the old or the new pair, and which one is free. Writes during a frame
 change nothing in that frame.
 
@@ -466,7 +483,7 @@ Resets of one domain
   access is dropped without a response (the bus is in reset). The core keeps
   decoding the frame in flight with its sampled enable and bypass, and later
   frames use the reset values as the rule above says. The counters keep their
-  values.
+  values. A clear already passed to the core may still act.
 
 Decision memories
 -----------------
