@@ -375,20 +375,16 @@ clocks at 5 ns. The scan ports are on the south edge, on M5.
      - Clock
      - Length (flops)
      - Input, output
-   * - 0 to 12
+   * - 0 to 15
      - ``core_clk``
      - 2,188
      - ``scan_in[k]``, ``scan_out[k]``
-   * - 13 to 15
-     - ``core_clk``
-     - 2,187
-     - ``scan_in[k]``, ``scan_out[k]``
    * - 16
      - ``fabric_clk``
-     - 33
+     - 36
      - ``scan_in[16]``, ``scan_out[16]``
 
-That is 35,038 scan flops. A full load takes 2,188 shift cycles, 10.9 us at
+That is 35,044 scan flops (run 19). A full load takes 2,188 shift cycles, 10.9 us at
 5 ns. Core chain k runs through its share of the top's flops and then through
 the four chains of tile k (497, 497, 497 and 496 flops, stitched inside the
 tile) to ``scan_out[k]``. Chain 16 holds the fabric registers. The scan flops

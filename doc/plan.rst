@@ -750,23 +750,18 @@ global placement. The lengths below are those of the stitched placement.
      - Top flops
      - Tile flops
      - Length
-   * - 0 to 12
+   * - 0 to 15
      - ``core_clk``
      - 201
      - 1,987
      - 2,188
-   * - 13 to 15
-     - ``core_clk``
-     - 200
-     - 1,987
-     - 2,187
    * - 16
      - ``fabric_clk``
-     - 33
+     - 36
      - none
-     - 33
+     - 36
 
-A tile's chains hold 497, 497, 497 and 496 flops. In all, 35,038 scan flops
+A tile's chains hold 497, 497, 497 and 496 flops. In all, 35,044 scan flops
 sit on the chains, and the longest chain shifts in 10.9 us at 5 ns. No chain
 ends on the first stage of a synchronizer.
 
