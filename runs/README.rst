@@ -343,13 +343,25 @@ total in tracks. Area is the cell area, or the die for the top.
      - 0
      - 317.0 x 388 um
      - 3e39c82
+   * - 19
+     - tops of both grades rebuilt (tiles as release 1.4)
+     - counter handshake crossings mended; whole sign-off of both levels of
+       both grades, SIGNOFF PASS
+     - 1g05 tile +3.6, top +19.6; 1g16 tile +2.5, top +14.5 (sign-off)
+     - 0
+     - 1g05 tile +2.1, top +10.5; 1g16 tile +2.0, top +7.7 (sign-off)
+     - edges over capacity: 1g05 20, 16, 40, 40; 1g16 41, 22, 22, 5
+     - 0
+     - 317.0 x 388 um
+     - 06e34c1
 
 Records: ``01_tile_trial.rst``, ``02_top_trial.rst``, ``03_shuffle_grid.rst``,
 ``04_top_route.rst``, ``05_tile_route.rst``, ``06_clean_build.rst``, ``07_top_route.rst``, ``08_tile_signoff.rst``,
 ``09_tile_order.rst``, ``10_pm_low_bits.rst``, ``11_top_clock_route.rst``,
 ``12_top_signoff.rst``, ``13_power_grid.rst``, ``14_tap_master.rst``,
 ``15_speed_grade.rst``, ``16_bench_fix.rst``, ``17_power_recovery.rst``,
-``18_channel_grid.rst``, ``18_power_recovery_1g05.rst``, ``18_spare_cells.rst``.
+``18_channel_grid.rst``, ``18_power_recovery_1g05.rst``, ``18_spare_cells.rst``,
+``19_counter_crossings.rst``.
 ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, which the sign-off
 command compares with its next run.
