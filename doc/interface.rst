@@ -417,9 +417,9 @@ cleared the counters, which the reset clears anyway.
 The core takes a counter request only from edge 19 after ``core_rst_n``
 rises, which is what keeps a withdrawn request from acting. The slave can
 raise a request up to the edge at which ``core_ready`` falls. That edge is at
-most 952 ps plus three fabric periods after ``core_rst_n`` falls, allowing
-for the port's path and a synchronizer stage that resolves late, and the
-withdrawal follows one fabric period later. The withdrawal reaches the core
+most one core period plus three fabric periods after ``core_rst_n`` falls,
+allowing for the port's path and a synchronizer stage that resolves late, and
+the withdrawal follows one fabric period later. The withdrawal reaches the core
 within one core period and passes its synchronizer within four more, so the
 core sees the request low from 4 x 2.5 ns + 6 core periods after the fall.
 Edge 19 comes more than 18 core periods after the rise, and so more than
