@@ -397,10 +397,9 @@ The next table gives what the bus sees while ``core_ready`` is 0.
      - See Core reset during an access
 
 ``ahb_hrdata`` is 0 in all of these cycles except the last cycle of an OKAY
-read of ``CTRL`` or ``STATUS``. Once ``core_rst_n`` is released,
-``core_ready`` rises at the third fabric edge, and the next counter read
-waits for the handshake to settle within the bounds above and returns the
-counts since the reset.
+read of ``CTRL`` or ``STATUS``. Once ``core_ready`` has risen again, the
+next counter read waits for the handshake to settle within the bounds above
+and returns the counts since the reset.
 
 Core reset during an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
