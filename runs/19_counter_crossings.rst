@@ -201,6 +201,10 @@ equivalence of both routed netlists, the floorplan check, scan shift through
 timing, the clock report, the grade limits check and the flow gate, whose
 misses are the pending rows.
 
+``.ci/run`` on a clean clone of f60754b with an empty ``HOME`` passed every
+step in about 17 minutes, building and checking both grades. Its four top and
+tile GDS carry the sums of the sign-off build (1g16 top GDS 8ff61652...).
+
 ``make handoff`` and ``make handoff GRADE=1g16`` on the same build gathered
 20 views each. Not run on this build: ``--release``, the DRC deck's draws with
 ``--seed 2`` and ``--seed 3``, and ``make hop-slew``.
