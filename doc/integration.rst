@@ -158,9 +158,10 @@ Resets
        ``lab_valid`` and ``lab_data`` low until a new frame completes.
        ``CTRL`` keeps its value. The core is released at the second
        ``core_clk`` edge after the port rises, ignores symbols at edges 1 to
-       7 and takes the symbol at edge 8. Counter reads and clears get ERROR
-       while ``STATUS.core_ready`` is 0 (*Motueka-TSD interface*, section
-       Resets of one domain, gives its edges).
+       7 and takes the symbol at edge 8. A counter read or clear while
+       ``STATUS.core_ready`` is 0, or under way when it falls, ends as
+       *Motueka-TSD interface*, section Core reset during an access, gives.
+       Section Resets of one domain there gives ``core_ready``'s edges.
    * - ``fabric_rst_n``
      - North edge, M5, x = 158.8 um
      - AHB-Lite HRESETn, active low, asserted and released on a

@@ -299,8 +299,8 @@ These transfers get an ERROR response and change nothing:
 * any ``ahb_hsize`` other than 2;
 * a write to ``STATUS``, ``SHORT_FRAMES`` or ``ORPHAN_STEPS``;
 * a read of a counter, or a write of 1 to ``COUNT_CLEAR``, while
-  ``core_ready`` is 0 in its address phase, or when ``core_ready`` falls
-  before the transfer has completed (see Core reset during an access).
+  ``core_ready`` is 0 in its address phase, or one under way when
+  ``core_ready`` falls, which ends as Core reset during an access gives.
 
 A transfer to another address or of another size, a write to a read-only
 register and a counter read while ``core_ready`` is 0 in its address phase
@@ -349,7 +349,7 @@ high.
    * - Counter read or ``COUNT_CLEAR`` write of 1, at any time
      - 11
      - 12 cycles, 30.0 ns
-   * - The same, ending in ERROR because ``core_ready`` fell
+   * - The same, ending in ERROR as Core reset during an access gives
      - 11, then the two ERROR cycles
      - 13 cycles, 32.5 ns
 
@@ -471,8 +471,9 @@ Resets of one domain
 * ``core_rst_n`` alone: every frame in flight is lost, both counters clear,
   and the outputs go to ``lab_valid = 0`` and ``lab_data = 0`` and stay there
   until a new frame has completed. ``CTRL`` keeps its value, and the first
-  frame after the reset uses it. Counter reads and clears get ERROR while
-  ``core_ready`` is 0. ``core_ready`` changes only just after a rising edge
+  frame after the reset uses it. How a counter read or clear ends while
+  ``core_ready`` is 0, or when it falls, is given under Registers and in Core
+  reset during an access. ``core_ready`` changes only just after a rising edge
   of ``fabric_clk``. It falls at the second edge after ``core_rst_n`` falls,
   or the third where the fall arrives inside a synchronizer stage's setup
   window, and every pulse of ``core_rst_n`` makes it fall. It rises at the

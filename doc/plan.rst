@@ -232,11 +232,10 @@ edge after the release, so even a pulse between two fabric edges is kept.
 Both edges of the hold flop then pass a two-flop synchronizer, so
 ``core_ready`` falls two fabric edges after the reset and rises three after
 the release, and the slave, ``STATUS`` and the read data only ever see it
-change just after a fabric edge. The slave withdraws a waiting request at the
-first edge that samples ``core_ready`` at 0. Because that can come later than
-a short core reset's release, the core takes counter requests only from edge
-19 after the release, by when a withdrawn request has been seen low (see
-*Motueka-TSD interface*, section Core reset during an access).
+change just after a fabric edge. How a counter access under way when
+``core_ready`` falls ends, and why the core takes counter requests only from
+edge 19 after the release, is given in *Motueka-TSD interface*, section Core
+reset during an access.
 
 A core reset alone loses the frames in flight, clears the counters and holds
 the outputs low until a new frame completes, while ``CTRL`` keeps its value.

@@ -1,9 +1,8 @@
 // AHB-Lite register slave in the fabric domain.
 // CTRL and STATUS complete with no wait state. Counter reads and clears are
 // passed to the core through a four-phase request and acknowledge handshake,
-// with wait states until the acknowledge returns. A counter access gets an
-// ERROR if the core is not ready in its address phase or core_ready falls
-// before the access completes. core_ready comes synchronized to clk.
+// with wait states until the acknowledge returns. core_ready, the core reset
+// as the slave sees it, comes synchronized to clk.
 module ahb_regs (
   input  wire        clk,
   input  wire        rst_n,
