@@ -208,3 +208,17 @@ tile GDS carry the sums of the sign-off build (1g16 top GDS 8ff61652...).
 ``make handoff`` and ``make handoff GRADE=1g16`` on the same build gathered
 20 views each. Not run on this build: ``--release``, the DRC deck's draws with
 ``--seed 2`` and ``--seed 3``, and ``make hop-slew``.
+
+Sign-off at f576059
+-------------------
+
+Commit f576059 changed the interface, integration notes and plan, and the
+comment at the head of ``rtl/ahb_regs.v``. Synthesis gave both grades' top
+netlists byte for byte as before, so every later stage stood. On a clean
+checkout of it, ``make signoff THREADS=8`` and ``make signoff GRADE=1g16
+THREADS=8`` without ``--record`` gave SIGNOFF PASS at all four levels, with
+28, 30, 28 and 30 checks passed. The extra one at each level is the record
+check, which found every figure within 2% of ``runs/signoff.csv``. All four
+GDS and both top DEF carry run 19's sums, and the own checks gave the same
+results, grade 1g16's tile model comparison failing again at 7.19 ps
+(``excerpts/19_f576059_signoff.txt``).
